@@ -1,0 +1,444 @@
+=====================================
+Egress Plane Deskewer Specification
+=====================================
+
+1 Design
+========
+
+The egress plane deskewer sits in the fabric interface of an OC-768 line card, one instance
+for each STS-384 half. Each 96-byte TDM cell arrives from the switch fabric as four 32-byte
+slices, one on each switch plane. Planes 0, 1 and 2 carry data slices 0, 1 and 2 (bytes 0 to
+31, 32 to 63 and 64 to 95), and plane 3 carries the parity slice, the XOR of the three data
+slices over all 72 bits of every word. The deskewer aligns the four slices of each cell by
+frame tag, rebuilds one failed data slice from the other three, and sends one recombined cell
+every four cycles to the time-slot interchange, with no backpressure.
+
+The design is four instances of one hardened plane partition, ``dsk_plane``, and a top level,
+``dsk_top``. Each partition aligns the four lanes of its plane, checks the slice parity, stores
+slices in a deskew buffer of three two-port SRAMs and keeps a table of descriptors in flip-flops.
+The top holds the alignment controller, which releases a cell once every live plane holds its
+tag, the merge, which reads all planes in lockstep and rebuilds a failed slice, and the
+registers with their APB3 bridge.
+
+All logic runs on the core clock ``clk`` at 138.24 MHz (7.233 ns) except the APB3 bridge,
+which runs on ``pclk`` at 50 MHz, asynchronous to the core. The process is IHP SG13G2 with its
+standard cells and SRAM macros. The port, register and lane formats are given in the interface
+specification (Egress Plane Deskewer Interface).
+
+The main sizes are listed below. ENTRIES is a parameter of the package ``dsk_pkg``.
+
+=====================  ========  ===============================================
+Quantity               Value     Note
+=====================  ========  ===============================================
+Descriptor entries     48        ENTRIES, accepted range 32 to 64
+Deskew slots           64        four 72-bit words each, 256 SRAM words
+Skew window            40        WINDOW = ENTRIES - 8, in slice times
+Lead level             41        LEAD_LEVEL = ENTRIES - 7, valid descriptors
+Tag width              12 bits   arithmetic modulo 4096
+Latency                13        cycles, lanes and planes aligned
+Latency, worst lanes   15        cycles, one lane early and one late
+Cell rate              4         cycles per cell at full rate
+=====================  ========  ===============================================
+
+Tags are compared modulo 4096 within half the tag space. Tag *a* is newer than tag *b* when
+(*a* - *b*) mod 4096 lies in 1 to 2047, and older when *b* is newer than *a*.
+
+2 Function
+==========
+
+2.1 Slices and words
+--------------------
+
+A slice is four 72-bit words on four consecutive cycles. Each plane word is assembled from
+four 20-bit lanes. Word 0 carries the alignment marker on every lane. The 12-bit frame tag
+arrives on the tag channel, four bits in each of words 0, 1 and 2, and word 3 carries the tag
+parity and the upstream error flag. Slices of one plane are separated by any number of idle
+words, so a plane delivers at most one slice every four cycles.
+
+2.2 Lane aligner
+----------------
+
+Each lane of a plane lies within one cycle of lane 0, early or late. The aligner registers
+every lane at the pin and keeps the two previous words of each lane in a two-entry FIFO of
+clock-gated registers. It therefore sees each lane at three ages (t0, t1 and t2). Whenever
+lane 0's marker is at t1, the other lanes are measured: a marker at t0 means the lane is one
+cycle late, at t1 aligned, and at t2 one cycle early. A lane with no marker, or with more
+than one, fails the measurement.
+
+The aligned word is read from each lane at the age that matches its offset, taken against
+the latest lane. With aligned lanes every lane is read at t0 and aligned word 0 leaves the
+aligner at edge 2 (section 3). With one lane early and another late the aligned word leaves
+two cycles later.
+
+The aligner starts unlocked. Each successful measurement that differs from the current
+offsets loads the new offsets and clears the count of good slices, and a failed measurement
+clears it too. A slice is good when every lane has its marker on word 0, no lane has a marker
+on words 1 to 3, and the tag parity is correct. Two consecutive good slices with unchanged
+offsets lock the aligner. The two qualifying slices are not stored, and the tag of the second
+one is kept as the last tag (section 2.4).
+
+Once locked, the offsets are frozen. A marker on lane 0 starts a slice, and words 1 to 3
+follow on the next three cycles. A lane-0 marker during words 1 to 3 does not start a slice
+and is a marker error of the current one. A slice has a marker error when some lane lacks its
+marker on word 0 or carries one on words 1 to 3. Markers on lanes 1 to 3 outside a slice are
+ignored. Two consecutive slices with marker errors are a loss of lock. The aligner then
+flushes the descriptor table and starts again unlocked. One lane is never relocked alone,
+because a lane that slipped by a whole slice would pass every other check.
+
+2.3 Slice parity checker
+------------------------
+
+The checker tests the odd parity of every byte of every word, the marker positions, and the
+odd parity of the 12 tag bits. A slice fails when any byte of its four words has a parity
+error, when it has a marker error, when its tag parity is wrong, or when the upstream error
+flag is set. ``alarm`` pulses for one cycle for every failed slice framed while locked, in the
+cycle after word 3 is checked. The per-byte result of each word is written into the word
+status field of the parity SRAM.
+
+2.4 Descriptor table
+--------------------
+
+The table holds ENTRIES descriptors in flip-flops, each with a valid bit, the tag, the slot
+and an error flag. The tag, slot and error fields of each entry sit behind one clock gate.
+Descriptors are allocated in arrival order at the write position, and slots in arrival order
+at the slot pointer. Age runs from the write position (the oldest position) round to the
+entry before it (the newest). "First at or after the write position" below means the lowest
+index at or above the write position that has the property, or else the lowest index overall.
+
+The table is updated as follows.
+
+- On word 0 of a slice, if the entry at the write position is still valid it is evicted, and
+  ``drop`` pulses one cycle later. This happens before the new slice's first word is written
+  into its slot, so no descriptor can point at a slot that is being rewritten.
+- When word 2 completes the tag, the entry at the write position receives the valid bit, the
+  received tag, the slot and the errors found so far. The write position and the slot pointer
+  advance.
+- When word 3 has been checked, the newest entry is finalized. Its error flag takes the errors
+  of word 3 and of the whole slice. If the tag parity failed, the received tag is replaced by
+  the last tag plus one, and the error flag stays set. The final tag becomes the last tag.
+  The entry being finalized is exempt from pruning in that cycle.
+- In every cycle in which ``lkp_vld`` is high, every valid entry whose tag is older than
+  ``lkp_tag`` is invalidated (pruning).
+- ``flush``, and a loss of lock, invalidate every entry, including one that would be written in
+  the same cycle. A flush takes priority over every other update.
+- A good read frees the matched entry and every older one (section 2.5).
+
+The tag lookup compares the registered ``lkp_tag`` with every valid entry and encodes the
+oldest match, first at or after the write position, in one cycle from the input register to
+the result register. The result register holds ``lkp_hit`` and the matched index, slot and
+error flag. ``lead`` is registered high while at least LEAD_LEVEL entries are valid.
+``head_vld`` is high while any entry is valid, and ``head_tag`` is the tag of the oldest valid
+entry.
+
+Pruning keeps the occupancy true to the skew after an acquisition, so that descriptors left
+from before it cannot raise ``lead`` early. It also empties the table of an excluded plane as
+the expected tag moves on.
+
+2.5 Read control
+----------------
+
+When ``rd_req`` is captured, the read is good if the result register shows a hit and the
+matched entry is still valid in that cycle. On the next edge the read address of word 0 is
+registered and, for a good read, the matched entry and every older one are freed. Words 1, 2
+and 3 follow on the next three cycles. The read data register sits at the SRAM outputs and
+drives ``rd_data`` with no logic between. ``rd_vld`` is high for the four words and ``rd_err``
+is constant over them. It carries the matched error flag, and it is high for all four words
+when the read was not good. A read that finds no valid match, for example after a loss of
+lock between the hit and ``rd_req``, therefore still returns four words, all marked failed,
+so the merge rebuilds that slice.
+
+2.6 Alignment controller
+------------------------
+
+The controller holds the expected tag, sends it to every plane as ``lkp_tag`` with
+``lkp_vld``, and issues ``rd_req`` to every live plane in the same cycle once all live planes
+hit. Excluded planes receive the lookup but no ``rd_req``. The partitions' lookup outputs
+enter the release logic with no register at the top.
+
+A change of ``lkp_tag``, ``lkp_vld`` or a live plane's ``flush`` at edge *t* reaches the
+partitions' input registers at *t* + 1, the hit and the table at *t* + 2, and ``lead`` and
+``head_tag`` at *t* + 3. The controller therefore uses the plane outputs only from edge *t* + 4
+on. A spacing counter counts the edges since the last such change, and every decision waits
+until it reaches four. Because each release changes ``lkp_tag``, releases are at least four
+cycles apart, and the loop of three cycles from release to hit keeps its cycle in hand.
+
+In each cycle the first of the following rules that applies is taken.
+
+1. A resync request from the registers flushes every live plane, drops ``lkp_vld`` and starts
+   an acquisition.
+2. During an acquisition (``lkp_vld`` low):
+
+   a. With no live plane, the controller waits.
+   b. When every live plane has a valid head, the expected tag becomes the newest live head tag
+      plus one and ``lkp_vld`` rises. The skipped-cell counter adds the distance from the old
+      expected tag, except at the first acquisition after reset.
+   c. Otherwise, if a live plane asserts ``lead``, the live planes without a valid head are
+      excluded and the acquisition goes on with the rest.
+
+3. While aligned (``lkp_vld`` high):
+
+   a. When every live plane hits, the cell is released and the expected tag advances.
+   b. Otherwise, when some live plane misses and some live plane asserts ``lead``, the planes
+      that miss are excluded. If they outnumber the planes that hit, the planes that hit are
+      excluded instead and an acquisition starts.
+   c. Otherwise, when every live plane has a valid head newer than the expected tag, the
+      expected tag has been lost everywhere and an acquisition starts.
+
+4. A register write of 1 to an excluded plane's live bit starts a rejoin. The plane's
+   ``flush`` pulses, so that descriptors from before its exclusion cannot match after a tag
+   wrap. From the fourth edge after the flush, while aligned, the plane becomes live as soon as
+   it has a valid head equal to or older than the expected tag. Releases then wait for it under
+   the normal window rule. With no live plane, a rejoining plane becomes live four edges after
+   its flush and an acquisition starts. A register write of 0 to a live bit excludes that
+   plane at once.
+
+Acquiring at the newest head plus one places the lookup for the next cell before its
+descriptor is written, so with aligned planes at full rate every release falls on edge 7 of
+its slice (section 3). An exclusion is hitless. The backlog built up while waiting is
+released with the excluded slice rebuilt and drains through idle slices, or a resync skips it
+at once.
+
+2.7 Skew window
+---------------
+
+The window is measured by descriptor occupancy and not by the time since a lookup started,
+because a lookup for a tag starts only after the previous release. Lag is counted between the
+latest lanes' word 0 of two planes. A plane lagging by exactly WINDOW slice times stays live.
+The leading plane then holds its slices from the expected tag up to WINDOW newer ones, which
+is LEAD_LEVEL descriptors, and the lagging plane hits on the same decision edge at which
+``lead`` is first seen. A plane lagging by any more is missing at that edge and is excluded.
+
+The window also protects the slots. A slot is rewritten 64 slices after its last write. The
+fastest live plane runs at most WINDOW slices ahead and a read ends within 13 cycles of its
+release, so with ENTRIES of at most 64 no slot is rewritten while its descriptor is live or
+its read is in progress. Eviction at word 0 is the fallback.
+
+2.8 Merge
+---------
+
+The merge registers the four read buses and the release record, which carries the tag and the
+live mask at the release. A slice is good when its plane was live at the release, ``rd_vld``
+is high and ``rd_err`` is low, and it fails otherwise. The outcome is given below.
+
+========================================  =====================================  ===========
+Failed slices                             Data slices sent                       cell_err
+========================================  =====================================  ===========
+none, or the parity slice alone           as read                                0
+one data slice                            that slice rebuilt as the XOR of the   0
+                                          other two data words and the parity
+                                          word, over all 72 bits
+two or more                               good slices as read, failed ones as    1
+                                          zeros
+========================================  =====================================  ===========
+
+The rebuild is two levels of XOR and a select, about 1.2 ns at the slow corner, so it shares
+its cycle with the output register. Odd byte parity survives the rebuild, because the XOR of
+three bytes of odd parity has odd parity.
+
+2.9 Registers
+-------------
+
+The registers, counters and alarms lie in the core domain and are reached from the APB3 bridge
+in the pclk domain through a four-phase request and acknowledge handshake. The map is given in
+the interface specification.
+
+3 Pipeline and Latency
+======================
+
+The latency budget counts clock edges from word 0 on the earliest lane of the latest plane at
+the top's pins (edge 0), with lanes and planes aligned. The edges are listed below.
+
+====  =======================================  =========
+Edge  Stage                                    Level
+====  =======================================  =========
+1     lane input register                      partition
+2     aligned word 0 out of the lane aligner   partition
+3     SRAM write register, eviction            partition
+4     word 2 out of the aligner, tag complete  partition
+5     descriptor written                       partition
+6     lookup hit registered, word 3 finalized  partition
+7     release registered                       top
+8     ``rd_req`` captured                      partition
+9     read address registered, entries freed   partition
+10    SRAM read of word 0                      partition
+11    read data registered                     partition
+12    merge input register                     top
+13    rebuild and cell output register         top
+====  =======================================  =========
+
+Word 0 is therefore at the output pins 13 cycles after it arrived. With one lane early and
+another late, the earliest lane leads the latest by two cycles and the count is 15, within the
+required 16. The spare cycle is kept, and no register is placed on the read buses, which take
+about 1 ns over their longest run. Every plane has the same number of stages, so the merge
+reads all four in lockstep.
+
+The write of word 3 is sampled by the SRAM at edge 7 and its read at edge 13, so a read never
+meets a write of the same address. After a tag-parity failure the finalized tag is found one
+edge later than a normal hit. That release then falls one edge late, and at full rate the
+following releases stay one edge late until an idle slice, which leaves the worst case at 16.
+
+4 Memories
+==========
+
+Each partition holds the three SRAMs below, twelve in all. Both ports of each macro are clocked
+by ``clk``.
+
+===================  ===============================  ==============  ============================
+Instance             Macro                            Size (um)       Contents
+===================  ===============================  ==============  ============================
+data low             RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  word bits [31:0]
+data high            RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  word bits [63:32]
+parity and status    RM_IHPSG13_2P_256x16_c2_bm_bist  419.95 x 136.97  byte parity [7:0], status [15:8]
+===================  ===============================  ==============  ============================
+
+The address is the slot and the word index. Port A only writes and port B only reads. The BIST
+inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, the bit masks are all ones,
+and the memory enables are held low while ``scan_en`` is high. At the slow corner clock to
+data out is 5.25 to 5.40 ns, or about 5.6 ns with 5% derate, so the read data register sits at
+the data pins. At the slow corner the write data needs about 1.05 ns of hold, the address about
+0.9 ns and the enables about 0.4 ns, so delay cells are expected on about 100 SRAM input pins of
+each partition, in the pin channels.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below by mode.
+
+=======  =========  =========  =========================
+Clock    func       shift      Domain
+=======  =========  =========  =========================
+clk      7.233 ns   40 ns      everything but the bridge
+pclk     20 ns      40 ns      APB3 bridge and ``irq``
+=======  =========  =========  =========================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 50 ps in every mode. ``clk`` and ``pclk``
+are asynchronous. Their only crossings are the register handshake (request, acknowledge and
+the fields held with them), the core-in-reset status into the pclk domain and ``irq``. Every
+synchronizer has two stages.
+
+5.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
+``clk``. A distribution register, reset by the synchronized core reset, drives each
+partition's ``rst_n``, so all four partitions leave reset on the same edge and time the release
+against ``clk`` through their input budget. ``presetn`` is synchronized in the same way on
+``pclk``. No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone clears the datapath, the descriptor tables, the controller and every
+register. Traffic restarts with an acquisition. While the core is in reset the bridge answers
+every access at once with ``pslverr``. An access whose request was waiting when the core reset
+asserted is answered with ``pslverr`` and is not carried out. The core recognises it in its
+first cycle out of reset by a request that is already high, and acknowledges it with the error
+bit set.
+
+An APB reset alone clears only the bridge. Traffic goes on and every register keeps its value.
+The held address, write data and write flag of the bridge have no reset and are loaded only
+when a request starts, so a reset that lands while the core samples them cannot corrupt a
+register. An access that arrives before the bridge is out of reset, or while the previous
+acknowledge is still high, waits with ``pready`` low.
+
+Each side's edge detector follows the other side's synchronized level while its own domain is
+in reset, so leaving reset never creates or repeats an access.
+
+5.3 Modes
+---------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` ``test_mode`` and ``scan_en`` are held
+high by case analysis and both clocks run at 25 MHz. In ``test_mode`` the reset wrappers drive
+the core and pclk resets and the partitions' ``rst_n`` straight from the ``rst_n`` and ``presetn``
+pins, after the last synchronizer and distribution register, so that shifting never resets a
+flip-flop. Clock gates are the sg13g2_slgcp_1 cell behind a wrapper, with the test enable
+driven by ``scan_en``. The descriptor entries and the lane FIFO entries are gated.
+
+6 Test
+======
+
+Scan is full, with every flip-flop on a chain. Each partition has two chains on its own ports,
+``scan_in[1:0]`` and ``scan_out[1:0]``, which stand in its RTL with the outputs tied low until
+the chains are stitched. The top passes the eight partition chains to ``scan_in[7:0]`` and
+``scan_out[7:0]`` (plane *p* on bits 2*p* and 2*p* + 1), and adds chain 8 for its core-domain
+flip-flops and chain 9 for the pclk domain. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage. ``scan_en`` and ``test_mode`` go straight to their loads. The
+partition has no load on ``test_mode``, which it keeps so that all instances share one test
+interface.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition outline is sized from its first synthesis at 54% utilization, where utilization
+is standard-cell and macro area over core area at floorplan. The SRAMs block Metal1 to Metal4
+and have all pins on their lower edge, so no signal crosses them from south to north. The
+three SRAMs form a stack against the west and north edges. The two data SRAMs face each other
+across a pin channel of about 60 um that holds their write and read registers, and the parity
+SRAM lies below them with its pins facing the logic. A corridor at least 70 um wide runs north
+to south on the east side of the stack and carries the read buses and the lookup signals to
+the north pins, which all lie within x = 715 to 785 um, on Metal2 and Metal4 in turn. The lane
+pins lie on the south edge, in the east 60%. The descriptor table and read control sit below
+the stack, and the lane aligner and parity checker along the south edge by the lane pins, with
+room left beside the parity checker for a later change to its alarm. Macros use only the N and
+MX orientations. The partition routes on Metal1 to Metal5.
+
+7.2 Top
+-------
+
+The top outline is about 3340 x 1500 um. The partitions stand in one row in plane order from
+west to east with 40 um channels between them. The placements are listed below.
+
+================================  ==============  =========================================
+Object                            Lower left (um)  Note
+================================  ==============  =========================================
+PLL keep-out                      0, 0            300 x 300, no cells, no wiring below TopMetal2
+u_plane0                          30, 330         raised above the keep-out
+u_plane1                          860, 30
+u_plane2                          1690, 30
+u_plane3                          2520, 30
+merge and alignment controller    near x = 2050   strip above planes 1 to 3, under the cell pins
+registers                         east end        beside the APB pins
+================================  ==============  =========================================
+
+Raising plane 0 over the keep-out leaves a strip of about 345 um above planes 1 to 3 for the top
+logic and the horizontal run of the read buses. The north pin windows of the four planes lie at
+x = 745, 1575, 2405 and 3235 um, whose centroid of about 2020 um sets the merge. The lane pins of
+plane 0 lie east of the keep-out, and its lanes run north in the 330 um band beside it. The
+longest read bus, from plane 3, is about 1.5 mm. The top routes on Metal1 to TopMetal1, with
+TopMetal2 for power only.
+
+8 Power
+=======
+
+Each partition has Metal1 rails, horizontal Metal5 straps over the whole core that also cross
+the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The top
+has Metal1 rails and TopMetal1 straps in its own areas and horizontal TopMetal2 straps across
+the whole die, joined to each partition's TopMetal1 pins. Only TopMetal2 crosses the keep-out.
+The top is fed at TopMetal2 points on a 250 um grid that stands for the chip's bumps. The
+static drop of 3% per rail is shared as 1.5% for the top and 1.5% for each partition, because
+the two levels' drops add.
+
+9 Budgets
+=========
+
+The top's port budgets are those of the requirements: 3.3 ns of input delay on the lanes,
+3.6 ns of output delay on the cell output, and 10 ns on APB and ``irq``, all in ``func``. Scan
+ports have 25% of the period in both modes, and every port has 25% in ``shift``. Every budget
+counts from the mean clock arrival at the port registers.
+
+The partition has one set of budgets that holds in all four placed contexts. It is derived in
+section 9.1 for the worst of them, with plane 0's raised lanes and plane 3's longest read bus.
+
+9.1 Partition budgets
+---------------------
+
+The derivation is completed from the placed top.
+
+10 Protocol Model Check
+=======================
+
+The rules of sections 2.4 to 2.7 were model-checked before the RTL of the descriptor table and
+the alignment controller was written. The results are completed from the model runs.
