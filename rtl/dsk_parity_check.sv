@@ -1,0 +1,100 @@
+// -----------------------------------------------------------------------------
+// dsk_parity_check.sv
+// Byte parity, marker and tag checks of each slice
+// -----------------------------------------------------------------------------
+
+module dsk_parity_check
+  import dsk_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic [LANES-1:0][LANE_W-1:0] word,
+  input  logic                         framed,
+  input  logic [1:0]                   word_index,
+  input  logic                         locked,
+  output logic [2*LANES-1:0]           byte_error,
+  output logic                         slice_marker_error,
+  output logic                         slice_tag_error,
+  output logic [TAG_W-1:0]             entry_tag,
+  output logic                         entry_err,
+  output logic                         alarm
+);
+
+  localparam int MARKER  = LANE_W - 1;
+  localparam int TAG_BIT = LANE_W - 2;
+
+  // Odd byte parity
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 2; b++) begin
+        byte_error[2*l+b] = ~(^word[l][8*b +: 8] ^ word[l][16+b]);
+      end
+    end
+  end
+
+  // Marker position
+  logic [LANES-1:0] marker;
+  logic [LANES-1:0] tag_bits;
+  logic             marker_bad;
+  logic             word_error;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      marker[l]   = word[l][MARKER];
+      tag_bits[l] = word[l][TAG_BIT];
+    end
+  end
+
+  assign marker_bad = framed & ((word_index == 2'd0) ? ~&marker[LANES-1:1] : |marker);
+  assign word_error = |byte_error | marker_bad;
+
+  // Errors so far in the slice, restarted at word 0
+  logic error_so_far;
+  logic marker_so_far;
+
+  always_ff @(posedge clk) begin
+    error_so_far  <= ((word_index != 2'd0) & error_so_far) | word_error;
+    marker_so_far <= ((word_index != 2'd0) & marker_so_far) | marker_bad;
+  end
+
+  // Tag bits of words 0 to 2, shifted in every cycle
+  logic [TAG_W-1:0] tag_shift;
+
+  always_ff @(posedge clk) begin
+    tag_shift <= {tag_bits, tag_shift[TAG_W-1:LANES]};
+  end
+
+  // Word 3 checks
+  logic             upstream_error;
+  logic             slice_error;
+  logic [TAG_W-1:0] last_tag;
+  logic [TAG_W-1:0] final_tag;
+  logic             last_word;
+
+  assign last_word          = framed & (word_index == 2'd3);
+  assign slice_tag_error    = ~(^tag_shift ^ tag_bits[0]);
+  assign upstream_error     = tag_bits[1];
+  assign slice_marker_error = marker_so_far | marker_bad;
+  assign slice_error        = error_so_far | word_error | slice_tag_error | upstream_error;
+  assign final_tag          = slice_tag_error ? last_tag + 1'b1 : tag_shift;
+
+  // Descriptor fields, written at word 2 and final at word 3
+  assign entry_tag = word_index[0] ? final_tag : {tag_bits, tag_shift[TAG_W-1:LANES]};
+  assign entry_err = word_index[0] ? slice_error : (error_so_far | word_error);
+
+  // Last tag, also taken from the slices before the lock
+  always_ff @(posedge clk) begin
+    if (last_word) begin
+      last_tag <= final_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarm <= 1'b0;
+    end else begin
+      alarm <= last_word & locked & slice_error;
+    end
+  end
+
+endmodule
