@@ -1,0 +1,62 @@
+// -----------------------------------------------------------------------------
+// dsk_sram_2p_256x16.sv
+// Two-port 256x16 SRAM, port A writes, port B reads
+// -----------------------------------------------------------------------------
+
+module dsk_sram_2p_256x16 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        write_en,
+  input  logic [7:0]  write_addr,
+  input  logic [15:0] write_data,
+  input  logic        read_en,
+  input  logic [7:0]  read_addr,
+  output logic [15:0] read_data
+);
+
+  // Memory enables held low during scan shift
+  logic        write_active;
+  logic        read_active;
+  logic [15:0] unused_port_a;
+
+  assign write_active = write_en & ~scan_en;
+  assign read_active  = read_en & ~scan_en;
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (write_active),
+    .A_WEN       (write_active),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (unused_port_a),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  ({16{1'b0}}),
+    .A_BIST_BM   ({16{1'b0}}),
+    .B_CLK       (clk),
+    .B_MEN       (read_active),
+    .B_WEN       (1'b0),
+    .B_REN       (read_active),
+    .B_ADDR      (read_addr),
+    .B_DIN       ({16{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        ({16{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'h00),
+    .B_BIST_DIN  ({16{1'b0}}),
+    .B_BIST_BM   ({16{1'b0}})
+  );
+
+endmodule
