@@ -1,0 +1,1491 @@
+// -----------------------------------------------------------------------------
+// dsk_tb.sv
+// Self-checking top-level testbench of the plane deskewer
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dsk_tb;
+
+  import dsk_pkg::*;
+  import dsk_ref_model_pkg::*;
+
+  // ===========================================================================
+  // Clocks and pins
+  // ===========================================================================
+
+  real            clk_period = 7.233;
+  logic           clk        = 1'b0;
+  logic           pclk       = 1'b0;
+  logic           rst_n      = 1'b0;
+  logic           presetn    = 1'b0;
+
+  logic [19:0]    rx [PLANES][LANES];
+
+  wire  [191:0]   cell_data;
+  wire  [23:0]    cell_par;
+  wire  [11:0]    cell_tag;
+  wire            cell_vld;
+  wire            cell_sop;
+  wire            cell_err;
+
+  logic [11:0]    paddr      = '0;
+  logic           psel       = 1'b0;
+  logic           penable    = 1'b0;
+  logic           pwrite     = 1'b0;
+  logic [31:0]    pwdata     = '0;
+  wire  [31:0]    prdata;
+  wire            pready;
+  wire            pslverr;
+  wire            irq;
+  wire  [9:0]     scan_out;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      clk_period = text.atoreal();
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial forever #10.0 pclk = ~pclk;
+
+  dsk_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rx0_lane0  (rx[0][0]),
+    .rx0_lane1  (rx[0][1]),
+    .rx0_lane2  (rx[0][2]),
+    .rx0_lane3  (rx[0][3]),
+    .rx1_lane0  (rx[1][0]),
+    .rx1_lane1  (rx[1][1]),
+    .rx1_lane2  (rx[1][2]),
+    .rx1_lane3  (rx[1][3]),
+    .rx2_lane0  (rx[2][0]),
+    .rx2_lane1  (rx[2][1]),
+    .rx2_lane2  (rx[2][2]),
+    .rx2_lane3  (rx[2][3]),
+    .rx3_lane0  (rx[3][0]),
+    .rx3_lane1  (rx[3][1]),
+    .rx3_lane2  (rx[3][2]),
+    .rx3_lane3  (rx[3][3]),
+    .cell_data  (cell_data),
+    .cell_par   (cell_par),
+    .cell_tag   (cell_tag),
+    .cell_vld   (cell_vld),
+    .cell_sop   (cell_sop),
+    .cell_err   (cell_err),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .paddr      (paddr),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .irq        (irq),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (10'b0),
+    .scan_out   (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  typedef enum int {
+    ITEM_SLICE,
+    ITEM_IDLE
+  } item_kind_e;
+
+  typedef struct {
+    item_kind_e kind;
+    longint     seq;
+    int         cycles;
+    int         mark_at;
+    int         mark_lane;
+  } item_t;
+
+  typedef struct {
+    int     plane;
+    longint seq;
+    int     index;
+    int     lane;
+    int     bit_index;
+  } flip_t;
+
+  typedef struct {
+    longint from_seq;
+    int     low;
+    int     high;
+  } latency_step_t;
+
+  dsk_ref_model   model;
+  string          test_name      = "";
+  longint         cyc            = 0;
+  int             error_count    = 0;
+  string          first_error    = "";
+  longint         watchdog_limit = 40000;
+
+  // Source
+  bit             traffic_on     = 1'b0;
+  bit [3:0]       mute           = 4'h0;
+  int             lose_count     = 0;
+  item_t          plane_queue [PLANES][$];
+  flip_t          flips [$];
+  bit             unsure_slice [longint];
+  int             lane_off [PLANES][LANES];
+  int             gen_word [PLANES]        = '{default: -1};
+  longint         gen_seq [PLANES]         = '{default: 0};
+  bit             gen_mute [PLANES]        = '{default: 1'b0};
+  int             gen_idle [PLANES]        = '{default: 0};
+  int             gen_idle_len [PLANES]    = '{default: 0};
+  int             gen_mark_at [PLANES]     = '{default: -1};
+  int             gen_mark_lane [PLANES]   = '{default: 0};
+  logic [19:0]    hist [PLANES][3][LANES];
+  int             hist_word [PLANES][3];
+  int             word_now [PLANES]        = '{default: -1};
+
+  // Output monitor
+  bit             monitor_on     = 1'b0;
+  bit             core_reset_hit = 1'b0;
+  int             reset_cycles   = 0;
+  int             mon_count      = 0;
+  logic [11:0]    mon_tag        = '0;
+  logic [191:0]   mon_data [4]   = '{default: '0};
+  logic [23:0]    mon_par [4]    = '{default: '0};
+  bit             mon_err [4]    = '{default: 1'b0};
+  longint         mon_sop_cycle  = 0;
+  longint         last_vld_cycle = 0;
+  longint         last_sop_cycle = 0;
+  longint         cells_total    = 0;
+  longint         err_cells      = 0;
+  latency_step_t  latency_steps [$];
+  int             latency_low    = 1 << 30;
+  int             latency_high   = -1;
+  longint         latency_cells  = 0;
+
+  // APB and interrupt
+  bit             apb_check_on   = 1'b0;
+  bit             irq_check_on   = 1'b0;
+  logic [13:0]    irq_mask_shadow = '0;
+  int             irq_quiet      = 0;
+
+  // Multi-dimensional state starts cleared
+  initial begin
+    for (int p = 0; p < PLANES; p++)
+      for (int l = 0; l < LANES; l++) begin
+        rx[p][l] = '0;
+        lane_off[p][l] = 0;
+        for (int t = 0; t < 3; t++) begin
+          hist[p][t][l] = '0;
+          hist_word[p][t] = -1;
+        end
+      end
+  end
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = text;
+    if (error_count <= 20)
+      $display("ERROR: %s: cycle %0d: %s", test_name, cyc, text);
+  endfunction
+
+  function automatic void finish_bench();
+    $display("SUMMARY test=%s cycles=%0d cells=%0d cell_err=%0d latency=%0d..%0d over %0d cells errors=%0d",
+             test_name, cyc, cells_total, err_cells,
+             (latency_cells > 0) ? latency_low : 0, (latency_cells > 0) ? latency_high : 0,
+             latency_cells, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endfunction
+
+  initial begin
+    wait (cyc > 0);
+    wait (cyc >= watchdog_limit);
+    fail($sformatf("watchdog expired after %0d cycles", watchdog_limit));
+    finish_bench();
+  end
+
+  // ===========================================================================
+  // Source
+  // ===========================================================================
+
+  always @(posedge clk)
+    cyc <= cyc + 1;
+
+  function automatic int min_offset(int plane);
+    int low;
+    low = 0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_off[plane][l] < low)
+        low = lane_off[plane][l];
+    return low;
+  endfunction
+
+  function automatic int max_offset(int plane);
+    int high;
+    high = 0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_off[plane][l] > high)
+        high = lane_off[plane][l];
+    return high;
+  endfunction
+
+  // Latency the lane offsets give, from the latest plane's earliest lane
+  function automatic int skew_latency();
+    int latest_max;
+    int latest_min;
+    latest_max = -1;
+    latest_min = -1;
+    for (int p = 0; p < PLANES; p++) begin
+      if (max_offset(p) > latest_max)
+        latest_max = max_offset(p);
+      if (min_offset(p) > latest_min)
+        latest_min = min_offset(p);
+    end
+    return 13 + latest_max - latest_min;
+  endfunction
+
+  function automatic sent_e slice_status(int plane, longint seq);
+    foreach (flips[i])
+      if (flips[i].plane == plane && flips[i].seq == seq)
+        if (flip_fails(flips[i].index, flips[i].lane, flips[i].bit_index))
+          return SENT_FAILED;
+    if (unsure_slice.exists(seq*PLANES + plane))
+      return SENT_UNSURE;
+    return SENT_CLEAN;
+  endfunction
+
+  // Next plane word, on lane 0 in cycle at_cycle
+  function automatic void advance_plane(int plane, longint at_cycle);
+    if (gen_word[plane] < 0 && gen_idle[plane] == 0 && plane_queue[plane].size() > 0) begin
+      item_t item;
+      item = plane_queue[plane].pop_front();
+      if (item.kind == ITEM_SLICE) begin
+        gen_word[plane] = 0;
+        gen_seq[plane] = item.seq;
+        gen_mute[plane] = mute[plane];
+      end else begin
+        gen_idle[plane] = item.cycles;
+        gen_idle_len[plane] = item.cycles;
+        gen_mark_at[plane] = item.mark_at;
+        gen_mark_lane[plane] = item.mark_lane;
+      end
+    end
+
+    for (int l = 0; l < LANES; l++)
+      hist[plane][2][l] = '0;
+    hist_word[plane][2] = -1;
+
+    if (gen_word[plane] >= 0) begin
+      int w;
+      w = gen_word[plane];
+      if (!gen_mute[plane]) begin
+        dsk_cell entry;
+        entry = model.cells[gen_seq[plane]];
+        for (int l = 0; l < LANES; l++)
+          hist[plane][2][l] = lane_word(entry.word[plane][w], l, w, entry.tag, 1'b0);
+        foreach (flips[i])
+          if (flips[i].plane == plane && flips[i].seq == gen_seq[plane] && flips[i].index == w)
+            hist[plane][2][flips[i].lane][flips[i].bit_index] ^= 1'b1;
+        hist_word[plane][2] = w;
+        if (w == 0)
+          model.note_sent(plane, gen_seq[plane], at_cycle + min_offset(plane), slice_status(plane, gen_seq[plane]));
+      end
+      gen_word[plane] = (w == 3) ? -1 : w + 1;
+    end else if (gen_idle[plane] > 0) begin
+      if (gen_idle_len[plane] - gen_idle[plane] == gen_mark_at[plane])
+        hist[plane][2][gen_mark_lane[plane]][19] = 1'b1;
+      gen_idle[plane]--;
+    end
+  endfunction
+
+  // Keeps every plane's queue a few slices deep
+  function automatic void feed_cycle();
+    if (!traffic_on)
+      return;
+    forever begin
+      int      shortest;
+      dsk_cell entry;
+      shortest = 1 << 30;
+      for (int p = 0; p < PLANES; p++)
+        if (plane_queue[p].size() < shortest)
+          shortest = plane_queue[p].size();
+      if (shortest >= 4)
+        break;
+      entry = model.new_cell();
+      if (lose_count > 0) begin
+        lose_count--;
+      end else begin
+        for (int p = 0; p < PLANES; p++) begin
+          item_t item;
+          item.kind = ITEM_SLICE;
+          item.seq = entry.seq;
+          item.cycles = 4;
+          item.mark_at = -1;
+          item.mark_lane = 0;
+          plane_queue[p].push_back(item);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_cycle();
+    for (int p = 0; p < PLANES; p++) begin
+      hist[p][0] = hist[p][1];
+      hist[p][1] = hist[p][2];
+      hist_word[p][0] = hist_word[p][1];
+      hist_word[p][1] = hist_word[p][2];
+      advance_plane(p, cyc + 1);
+      word_now[p] = hist_word[p][1];
+      for (int l = 0; l < LANES; l++)
+        rx[p][l] = hist[p][1 - lane_off[p][l]][l];
+    end
+  endfunction
+
+  function automatic bit source_idle();
+    for (int p = 0; p < PLANES; p++)
+      if (plane_queue[p].size() > 0 || gen_word[p] >= 0 || gen_idle[p] > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ===========================================================================
+  // Output monitor
+  // ===========================================================================
+
+  function automatic void latency_expect(longint from_seq, int low, int high);
+    latency_step_t step;
+    while (latency_steps.size() > 0 && latency_steps[latency_steps.size()-1].from_seq >= from_seq)
+      void'(latency_steps.pop_back());
+    step.from_seq = from_seq;
+    step.low = low;
+    step.high = high;
+    latency_steps.push_back(step);
+  endfunction
+
+  function automatic void check_latency(longint seq, longint sop_cycle);
+    int     low;
+    int     high;
+    longint latest;
+    int     latency;
+    low = -1;
+    high = -1;
+    foreach (latency_steps[i])
+      if (latency_steps[i].from_seq <= seq) begin
+        low = latency_steps[i].low;
+        high = latency_steps[i].high;
+      end
+    if (low < 0)
+      return;
+    latest = model.latest_start(seq);
+    if (latest < 0) begin
+      fail($sformatf("cell tag %03h has no live slice to time its latency from", tag_of(seq)));
+      return;
+    end
+    latency = int'(sop_cycle - latest);
+    if (latency < low || latency > high)
+      fail($sformatf("cell tag %03h: latency %0d cycles, expected %0d..%0d", tag_of(seq), latency, low, high));
+    latency_cells++;
+    if (latency < latency_low)
+      latency_low = latency;
+    if (latency > latency_high)
+      latency_high = latency;
+  endfunction
+
+  function automatic void finish_cell();
+    string  text;
+    longint seq;
+    text = model.check_cell(mon_tag, mon_data, mon_par, mon_err, seq);
+    if (text != "") begin
+      fail(text);
+      return;
+    end
+    cells_total++;
+    if (mon_err[0])
+      err_cells++;
+    check_latency(seq, mon_sop_cycle);
+  endfunction
+
+  function automatic void monitor_cycle();
+    if (!monitor_on)
+      return;
+
+    // Core reset: a cell cut short is dropped, the outputs clear
+    if (rst_n !== 1'b1 || core_reset_hit) begin
+      core_reset_hit = 1'b0;
+      mon_count = 0;
+      reset_cycles++;
+      if (reset_cycles > 2 && {cell_vld, cell_sop, cell_err, cell_tag, cell_par, cell_data} !== '0)
+        fail("cell outputs not cleared during the core reset");
+      return;
+    end
+    reset_cycles = 0;
+
+    if (cell_vld !== 1'b0)
+      last_vld_cycle = cyc;
+
+    if (mon_count > 0) begin
+      if (cell_vld !== 1'b1 || cell_sop !== 1'b0) begin
+        fail($sformatf("cell tag %03h: cell_vld run of %0d words", mon_tag, mon_count));
+        mon_count = 0;
+      end else begin
+        if (cell_tag !== mon_tag)
+          fail($sformatf("cell_tag changes within the cell from %03h to %03h", mon_tag, cell_tag));
+        mon_data[mon_count] = cell_data;
+        mon_par[mon_count] = cell_par;
+        mon_err[mon_count] = cell_err;
+        mon_count++;
+        if (mon_count == 4) begin
+          mon_count = 0;
+          finish_cell();
+        end
+        return;
+      end
+    end
+
+    if (cell_vld === 1'b1) begin
+      if (cell_sop !== 1'b1) begin
+        fail("cell_vld high without cell_sop on the first word");
+        return;
+      end
+      if (cells_total > 0 && cyc - last_sop_cycle < 4)
+        fail($sformatf("cells only %0d cycles apart", cyc - last_sop_cycle));
+      last_sop_cycle = cyc;
+      mon_sop_cycle = cyc;
+      mon_tag = cell_tag;
+      mon_data[0] = cell_data;
+      mon_par[0] = cell_par;
+      mon_err[0] = cell_err;
+      mon_count = 1;
+    end else if ({cell_sop, cell_err, cell_tag, cell_par, cell_data} !== '0) begin
+      fail("cell outputs not zero while cell_vld is low");
+    end
+  endfunction
+
+  // Sample the outputs, then drive the next lane words
+  always @(negedge clk) begin
+    monitor_cycle();
+    feed_cycle();
+    drive_cycle();
+  end
+
+  // ===========================================================================
+  // APB and interrupt monitors
+  // ===========================================================================
+
+  initial forever begin
+    @(negedge pclk);
+    #1;
+    if (apb_check_on && presetn === 1'b1 && pready === 1'b1 && !(psel === 1'b1 && penable === 1'b1))
+      fail("pready high outside an access phase");
+  end
+
+  initial forever begin
+    @(posedge pclk);
+    if (irq_mask_shadow != '0)
+      irq_quiet = 0;
+    else if (irq_quiet < 1000)
+      irq_quiet++;
+    if (irq_check_on && irq_quiet > 8 && irq !== 1'b0)
+      fail("irq high while every alarm is masked");
+  end
+
+  // ===========================================================================
+  // Scenario helpers
+  // ===========================================================================
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_cells(longint count, int timeout = 3000);
+    longint target;
+    int     waited;
+    target = cells_total + count;
+    waited = 0;
+    while (cells_total < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("time-out after %0d cycles waiting for %0d cells (%0d seen)", timeout, count,
+                       count - (target - cells_total)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_output(longint seq, int timeout = 3000);
+    int waited;
+    waited = 0;
+    while (!model.have_last || model.last_seq < seq) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("time-out after %0d cycles waiting for the cell of tag %03h", timeout, tag_of(seq)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_generated(longint seq);
+    while (model.next_seq <= seq)
+      @(posedge clk);
+  endtask
+
+  // Stops the source and waits until every cell has left
+  task automatic quiesce(int timeout = 3000);
+    int waited;
+    traffic_on = 1'b0;
+    waited = 0;
+    while (!source_idle() || mon_count != 0 || cyc - last_vld_cycle < 48) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail("time-out waiting for the output to drain");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void push_idle(int plane, int cycles, int mark_at = -1, int mark_lane = 0);
+    item_t item;
+    item.kind = ITEM_IDLE;
+    item.seq = 0;
+    item.cycles = cycles;
+    item.mark_at = mark_at;
+    item.mark_lane = mark_lane;
+    plane_queue[plane].push_back(item);
+  endfunction
+
+  function automatic void idle_all(int cycles);
+    for (int p = 0; p < PLANES; p++)
+      push_idle(p, cycles);
+  endfunction
+
+  function automatic void flip(int plane, longint seq, int index, int lane, int bit_index);
+    flip_t entry;
+    entry.plane = plane;
+    entry.seq = seq;
+    entry.index = index;
+    entry.lane = lane;
+    entry.bit_index = bit_index;
+    flips.push_back(entry);
+  endfunction
+
+  function automatic void set_offsets(int plane, int l1, int l2, int l3);
+    lane_off[plane][0] = 0;
+    lane_off[plane][1] = l1;
+    lane_off[plane][2] = l2;
+    lane_off[plane][3] = l3;
+  endfunction
+
+  // Core reset, asserted at once
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_hit = 1'b1;
+    model.restart(cyc);
+    irq_mask_shadow = '0;
+  endtask
+
+  // Core reset release, with lane 0 of plane 0 showing word phase in the cycle before
+  task automatic core_reset_release(int phase = -1);
+    if (phase >= 0) begin
+      int waited;
+      waited = 0;
+      @(posedge clk);
+      while (word_now[0] != phase && waited < 64) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 64)
+        fail($sformatf("lane phase %0d never seen", phase));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    model.set_epoch(cyc);
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(negedge clk);
+    monitor_on = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    model.set_epoch(cyc);
+    apb_check_on = 1'b1;
+    pclk_cycles(4);
+    irq_check_on = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit now,
+                            output logic [31:0] rdata, output bit err);
+    int waited;
+    if (!now)
+      @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : 32'h0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    while (pready !== 1'b1) begin
+      @(negedge pclk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB %s of %03h timed out", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = prdata;
+    err = (pslverr === 1'b1);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  function automatic void note_write(logic [11:0] addr, logic [31:0] data);
+    if (addr[11:2] == REG_IRQMASK[11:2])
+      irq_mask_shadow = data[13:0];
+    if (addr[11:2] == REG_ALARM[11:2])
+      model.clear_alarm(data[13:0]);
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit          err;
+    apb_access(1'b1, addr, data, 1'b0, unused, err);
+    if (err)
+      fail($sformatf("pslverr on a write of %03h", addr));
+    note_write(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit err;
+    apb_access(1'b0, addr, 32'h0, 1'b0, data, err);
+    if (err)
+      fail($sformatf("pslverr on a read of %03h", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, string name, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (%03h) reads %08h, expected %08h under mask %08h", name, addr, data, expected, mask));
+  endtask
+
+  // Register content against the model, after the output has drained
+  task automatic check_registers(logic [7:0] live, bit running = 1'b1);
+    logic [31:0] data;
+    reg_expect(REG_CELLS, 32'(model.cells_out), "CELL_COUNT");
+    reg_expect(REG_ERRORS, 32'(model.errors_out), "ERROR_COUNT");
+    reg_read(REG_REBUILT, data);
+    if (data < 32'(model.rebuilt_min) || data > 32'(model.rebuilt_max))
+      fail($sformatf("REBUILD_COUNT reads %0d, expected %0d..%0d", data, model.rebuilt_min, model.rebuilt_max));
+    reg_expect(REG_SKIPPED, 32'(model.skipped), "SKIP_COUNT");
+    reg_expect(REG_EXCLUDE, 32'(model.exclusions), "EXCLUDE_COUNT");
+    reg_expect(REG_ALARM, 32'(model.alarm_expect), "ALARM", 32'(model.alarm_care));
+    reg_expect(REG_LIVE, 32'(live), "LIVE");
+    if (running && model.have_last)
+      reg_expect(REG_STATUS, {11'b0, 1'b0, 3'b0, 1'b1, 4'b0, 12'(model.last_tag + 12'd1)}, "STATUS");
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // Sustained full-rate stream, planes and lanes aligned
+  task automatic test_workload();
+    longint first_sop;
+    longint first_count;
+    real    per_cell;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(1);
+    first_sop = last_sop_cycle;
+    first_count = cells_total;
+    wait_cells(900, 6000);
+    per_cell = real'(last_sop_cycle - first_sop) / real'(cells_total - first_count);
+    quiesce();
+    check_registers(8'h0F);
+    if (model.skipped != 0 || model.errors_out != 0 || model.rebuilt_max != 0)
+      fail("the workload skipped, failed or rebuilt cells");
+    $display("FIGURE cycles_per_cell %0.2f", per_cell);
+    $display("FIGURE latency_cycles %0d", latency_high);
+  endtask
+
+  // Lane offsets of -1, 0 and +1 cycle, each after a core reset
+  task automatic test_lanes();
+    int worst;
+    worst = 0;
+    for (int config_index = 0; config_index < 6; config_index++) begin
+      int expected;
+      if (config_index == 0) begin
+        for (int p = 0; p < PLANES; p++)
+          set_offsets(p, 1, 0, 0);
+        power_on_reset();
+      end else begin
+        core_reset_assert();
+        case (config_index)
+          1: for (int p = 0; p < PLANES; p++) set_offsets(p, 0, -1, 0);
+          2: begin
+            set_offsets(0, 1, 0, -1);
+            set_offsets(1, 0, -1, 0);
+            set_offsets(2, 1, 1, 1);
+            set_offsets(3, -1, -1, -1);
+          end
+          3: for (int p = 0; p < PLANES; p++) set_offsets(p, -1, 1, 0);
+          4: for (int p = 0; p < PLANES; p++) set_offsets(p, 1, -1, 1);
+          default: for (int p = 0; p < PLANES; p++) set_offsets(p, -1, -1, 1);
+        endcase
+        clk_cycles(5);
+        core_reset_release();
+      end
+      expected = skew_latency();
+      latency_expect(0, expected, expected);
+      traffic_on = 1'b1;
+      wait_cells(40);
+      if (expected > worst)
+        worst = expected;
+      quiesce();
+      check_registers(8'h0F);
+      if (model.rebuilt_max != 0 || model.errors_out != 0)
+        fail($sformatf("lane offsets of set %0d cost rebuilt or failed cells", config_index));
+    end
+    if (latency_high > 16)
+      fail($sformatf("worst-case latency %0d cycles is over 16", latency_high));
+    if (worst != 15)
+      fail("no lane offset set reached the worst case");
+    $display("FIGURE latency_cycles %0d", latency_high);
+  endtask
+
+  // One plane lagging WINDOW-1, WINDOW and WINDOW+1 slices
+  task automatic test_window();
+    longint start_seq;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(12);
+
+    // Lag of WINDOW-1 slices
+    start_seq = model.next_seq;
+    push_idle(2, 4 * (WINDOW - 1));
+    wait_output(start_seq + 16);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE at a lag of WINDOW-1 slices");
+
+    // Lag of WINDOW slices stays live
+    start_seq = model.next_seq;
+    push_idle(2, 4);
+    wait_output(start_seq + 16);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE at a lag of WINDOW slices");
+    reg_expect(REG_EXCLUDE, 32'h0, "EXCLUDE_COUNT at a lag of WINDOW slices");
+
+    // Lag of WINDOW+1 slices is excluded, its slices rebuilt
+    start_seq = model.next_seq;
+    push_idle(2, 4);
+    model.set_mode(2, start_seq, MODE_EXCLUDED);
+    model.note_exclusion(2);
+    latency_expect(start_seq, -1, -1);
+    wait_output(start_seq + 24);
+    quiesce();
+    check_registers(8'h0B);
+
+    latency_expect(model.next_seq, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(16);
+    quiesce();
+    check_registers(8'h0B);
+    if (model.errors_out != 0 || model.skipped != 0)
+      fail("the window run failed or skipped cells");
+  endtask
+
+  // One plane early beyond the window
+  task automatic test_early();
+    longint start_seq;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(12);
+
+    start_seq = model.next_seq;
+    for (int p = 0; p < PLANES; p++)
+      if (p != 1)
+        push_idle(p, 4 * (WINDOW + 4));
+    model.set_mode(1, start_seq, MODE_EXCLUDED);
+    model.note_exclusion(1);
+    wait_output(start_seq + 30);
+    quiesce();
+    check_registers(8'h0D);
+    if (model.skipped != 1)
+      fail($sformatf("%0d cells skipped at the acquisition, expected 1", model.skipped));
+
+    traffic_on = 1'b1;
+    wait_cells(12);
+    quiesce();
+    check_registers(8'h0D);
+  endtask
+
+  // Plane stop, exclusion, rejoin after a tag wrap, and rejoin one slice late
+  task automatic test_rejoin();
+    longint start_seq;
+    watchdog_limit = 60000;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(12);
+
+    // Plane 1 stops and is excluded
+    start_seq = model.next_seq;
+    mute[1] = 1'b1;
+    model.set_mode(1, start_seq, MODE_EXCLUDED);
+    model.note_exclusion(1);
+    latency_expect(start_seq, -1, -1);
+    wait_output(start_seq + 16);
+    quiesce();
+    check_registers(8'h0D);
+
+    // Full tag wrap with plane 1 silent
+    latency_expect(model.next_seq, 13, 13);
+    start_seq = model.next_seq;
+    traffic_on = 1'b1;
+    wait_output(start_seq + 4096 + 16, 20000);
+
+    // Plane 1 repaired, then rejoined
+    mute[1] = 1'b0;
+    wait_cells(8);
+    latency_expect(model.last_seq + 1, -1, -1);
+    model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
+    reg_write(REG_LIVE, 32'h0F);
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 1");
+    model.set_mode(1, model.next_seq, MODE_LIVE);
+    latency_expect(model.next_seq, 13, 13);
+    wait_cells(12);
+
+    // Plane 2 excluded by a write, then rejoined one slice late
+    model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
+    latency_expect(model.last_seq + 1, -1, -1);
+    reg_write(REG_LIVE, 32'h0B);
+    model.set_mode(2, model.next_seq, MODE_EXCLUDED);
+    latency_expect(model.next_seq, 13, 13);
+    push_idle(2, 4);
+    wait_cells(12);
+    reg_expect(REG_LIVE, 32'h0B, "LIVE after the write that excludes plane 2");
+    model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
+    latency_expect(model.last_seq + 1, -1, -1);
+    reg_write(REG_LIVE, 32'h0F);
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 2 one slice late");
+    model.set_mode(2, model.next_seq, MODE_LIVE);
+    latency_expect(model.next_seq, 13, 13);
+    wait_cells(12);
+    quiesce();
+    check_registers(8'h0F);
+    if (model.errors_out != 0 || model.skipped != 0)
+      fail("the rejoin run failed or skipped cells");
+  endtask
+
+  // Tag lost on every plane, two successive plane faults, tag lost in the backlog
+  task automatic test_faults();
+    longint start_seq;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(12);
+
+    // One tag lost on every plane
+    start_seq = model.next_seq;
+    lose_count = 1;
+    latency_expect(start_seq, 13, 16);
+    wait_output(start_seq + 8);
+    idle_all(8);
+    latency_expect(model.next_seq, 13, 13);
+    wait_cells(10);
+    if (model.skipped == 0)
+      fail("no skipped cell counted after a lost tag");
+
+    // First plane fault
+    start_seq = model.next_seq;
+    mute[1] = 1'b1;
+    model.note_exclusion(1);
+    latency_expect(start_seq, -1, -1);
+    wait_output(start_seq + 12);
+
+    // Second plane fault, in the backlog of the first
+    start_seq = model.next_seq;
+    mute[2] = 1'b1;
+    model.note_exclusion(2);
+    wait_output(start_seq + 12);
+
+    // Tag lost on every live plane, in the backlog
+    start_seq = model.next_seq;
+    lose_count = 1;
+    wait_output(start_seq + 12);
+    quiesce();
+    check_registers(8'h09);
+    if (model.errors_out == 0)
+      fail("no cell_err after two plane faults");
+
+    // Latency back to its steady value
+    latency_expect(model.next_seq, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(16);
+    quiesce();
+    check_registers(8'h09);
+  endtask
+
+  // Slice errors, cells with two failed slices, single tag-channel flips
+  task automatic test_errors();
+    longint base;
+    longint seq;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(10);
+    base = model.next_seq + 8;
+
+    // Single failed slices on plane 1, then on the others
+    flip(1, base + 0, 1, 2, 5);
+    flip(1, base + 4, 3, 0, 17);
+    flip(1, base + 8, 3, 0, 18);
+    flip(1, base + 12, 0, 2, 19);
+    flip(1, base + 16, 2, 0, 19);
+    flip(1, base + 20, 1, 3, 19);
+    flip(1, base + 24, 3, 1, 18);
+    flip(3, base + 28, 2, 1, 9);
+    flip(0, base + 32, 0, 3, 14);
+    flip(2, base + 36, 3, 2, 16);
+
+    // Two or three failed slices in one cell
+    flip(0, base + 40, 2, 1, 3);
+    flip(2, base + 40, 3, 1, 19);
+    flip(1, base + 44, 3, 1, 18);
+    flip(3, base + 44, 0, 0, 0);
+    flip(0, base + 48, 1, 0, 7);
+    flip(1, base + 48, 2, 3, 12);
+    flip(2, base + 48, 3, 2, 17);
+    wait_output(base + 52);
+
+    // Stray marker on an idle word of lane 2
+    push_idle(0, 8, 4, 2);
+    for (int p = 1; p < PLANES; p++)
+      push_idle(p, 8);
+    wait_cells(6);
+
+    // Single tag-channel flips, each followed by an idle gap
+    for (int i = 0; i < 7; i++) begin
+      int index;
+      int lane;
+      seq = model.next_seq + 2;
+      case (i)
+        0: begin if (seq[0]) seq++; index = 0; lane = 0; end
+        1: begin if (!seq[0]) seq++; index = 0; lane = 0; end
+        2: begin index = 2; lane = 3; end
+        3: begin index = 1; lane = 1; end
+        4: begin index = 3; lane = 0; end
+        5: begin index = 3; lane = 2; end
+        default: begin index = 3; lane = 3; end
+      endcase
+      flip(2, seq, index, lane, 18);
+      latency_expect(seq, 13, (index < 3 || lane == 0) ? 14 : 13);
+      wait_generated(seq);
+      idle_all(4);
+      latency_expect(model.next_seq, 13, 13);
+      wait_output(seq + 6);
+    end
+    quiesce();
+    check_registers(8'h0F);
+    if (model.errors_out != 3)
+      fail($sformatf("%0d cells with cell_err, expected 3", model.errors_out));
+    if (model.skipped != 0)
+      fail("slice errors skipped cells");
+  endtask
+
+  // Core reset alone, at each lane phase, with APB accesses around it
+  task automatic test_core_reset();
+    int expected;
+    set_offsets(0, 1, -1, 0);
+    set_offsets(1, 1, 1, 1);
+    set_offsets(2, -1, -1, -1);
+    set_offsets(3, -1, 1, 0);
+    expected = skew_latency();
+    power_on_reset();
+    latency_expect(0, expected, expected);
+    traffic_on = 1'b1;
+    wait_cells(12);
+    reg_write(REG_IRQMASK, 32'h0AAA);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] data;
+      logic [31:0] mask_expected;
+      bit          err;
+      core_reset_assert();
+      clk_cycles(6);
+      core_reset_release(phase);
+      mask_expected = 32'h0;
+
+      // Access in the first pclk cycle after the reset ends
+      case (phase)
+        0: begin
+          apb_access(1'b1, REG_IRQMASK, 32'h1555, 1'b0, data, err);
+          if (!err)
+            mask_expected = 32'h1555;
+        end
+        1: begin
+          apb_access(1'b0, REG_ID, 32'h0, 1'b0, data, err);
+          if (!err && data !== ID_VALUE)
+            fail($sformatf("ID reads %08h in the first access after the core reset", data));
+        end
+        2: begin
+          apb_access(1'b0, REG_LIVE, 32'h0, 1'b0, data, err);
+          if (!err && data !== 32'h0F)
+            fail($sformatf("LIVE reads %08h in the first access after the core reset", data));
+        end
+        default: begin
+          apb_access(1'b1, REG_IRQMASK, 32'h0333, 1'b0, data, err);
+          if (!err)
+            mask_expected = 32'h0333;
+        end
+      endcase
+      irq_mask_shadow = mask_expected[13:0];
+
+      wait_cells(16);
+      reg_expect(REG_IRQMASK, mask_expected, "IRQ_MASK after the first access");
+      reg_write(REG_IRQMASK, 32'h0);
+      quiesce();
+      check_registers(8'h0F);
+      if (model.rebuilt_max != 0 || model.errors_out != 0 || model.skipped != 0)
+        fail($sformatf("core reset at lane phase %0d cost rebuilt, failed or skipped cells", phase));
+      traffic_on = 1'b1;
+      wait_cells(4);
+    end
+
+    // Access in flight when the core reset asserts
+    for (int hold = 8; hold <= 32; hold += 24) begin
+      logic [31:0] data;
+      bit          err;
+      reg_write(REG_IRQMASK, 32'h0A0A);
+      fork
+        apb_access(1'b1, REG_IRQMASK, 32'h2AAA, 1'b0, data, err);
+        begin
+          @(negedge pclk);
+          @(posedge pclk);
+          #1;
+          rst_n = 1'b0;
+          core_reset_hit = 1'b1;
+          model.restart(cyc);
+          irq_mask_shadow = '0;
+          clk_cycles(hold);
+          core_reset_release();
+        end
+      join
+      if (!err)
+        fail("an access in flight at the core reset was not answered with pslverr");
+      wait_cells(16);
+      reg_expect(REG_IRQMASK, 32'h0, "IRQ_MASK after an access refused in the core reset");
+      quiesce();
+      check_registers(8'h0F);
+      traffic_on = 1'b1;
+      wait_cells(4);
+    end
+    quiesce();
+  endtask
+
+  // APB reset alone in mid-traffic, and during a register write
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] mask_now;
+    bit          err;
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(10);
+    reg_write(REG_IRQMASK, 32'h1234);
+    mask_now = 32'h1234;
+    flip(0, model.next_seq + 2, 1, 1, 2);
+    wait_output(model.next_seq + 4);
+
+    // Reset alone, then a write in its first cycle
+    @(negedge pclk);
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b1, REG_IRQMASK, 32'h0567, 1'b1, data, err);
+    if (err)
+      fail("pslverr on the first write after the APB reset");
+    mask_now = 32'h0567;
+    irq_mask_shadow = mask_now[13:0];
+    reg_expect(REG_IRQMASK, mask_now, "IRQ_MASK written in the first cycle after the APB reset");
+    reg_expect(REG_ALARM, 32'h1, "ALARM held over the APB reset");
+
+    // Reset alone, then a read in its first cycle
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    presetn = 1'b1;
+    apb_access(1'b0, REG_ID, 32'h0, 1'b1, data, err);
+    if (err || data !== ID_VALUE)
+      fail($sformatf("first read after the APB reset gives %08h with pslverr %0d", data, err));
+
+    // Reset during a register write, at several points of the access
+    for (int delay = 0; delay < 4; delay++) begin
+      logic [31:0] value;
+      value = 32'h0100 + 32'(delay);
+      @(negedge pclk);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b1;
+      paddr = REG_IRQMASK;
+      pwdata = value;
+      @(negedge pclk);
+      penable = 1'b1;
+      repeat (delay) @(negedge pclk);
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      irq_mask_shadow = 14'h3FFF;
+      repeat (3) @(negedge pclk);
+      presetn = 1'b1;
+      apb_access(1'b0, REG_IRQMASK, 32'h0, 1'b1, data, err);
+      if (err)
+        fail("pslverr on the first read after an APB reset in a write");
+      if (data !== mask_now && data !== value)
+        fail($sformatf("IRQ_MASK reads %08h after an APB reset in a write, expected %08h or %08h",
+                       data, mask_now, value));
+      mask_now = data;
+      reg_expect(REG_ID, ID_VALUE, "ID after an APB reset in a write");
+      reg_write(REG_IRQMASK, 32'h0200 + 32'(delay));
+      mask_now = 32'h0200 + 32'(delay);
+      reg_expect(REG_IRQMASK, mask_now, "IRQ_MASK written after an APB reset in a write");
+    end
+
+    quiesce();
+    check_registers(8'h0F);
+    reg_expect(REG_IRQMASK, mask_now, "IRQ_MASK at the end");
+    if (model.skipped != 0 || model.rebuilt_max != 1)
+      fail("traffic disturbed by the APB resets");
+  endtask
+
+  // Every register: reset value, access type, alarms, interrupt, counters
+  task automatic test_registers();
+    logic [31:0] data;
+    power_on_reset();
+
+    // Reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_expect(REG_LIVE, 32'h0F, "LIVE");
+    reg_expect(REG_STATUS, 32'h0, "STATUS", 32'h0001_0FFF);
+    reg_expect(REG_ALARM, 32'h0, "ALARM");
+    reg_expect(REG_IRQMASK, 32'h0, "IRQ_MASK");
+    reg_expect(REG_CELLS, 32'h0, "CELL_COUNT");
+    reg_expect(REG_ERRORS, 32'h0, "ERROR_COUNT");
+    reg_expect(REG_REBUILT, 32'h0, "REBUILD_COUNT");
+    reg_expect(REG_SKIPPED, 32'h0, "SKIP_COUNT");
+    reg_expect(REG_EXCLUDE, 32'h0, "EXCLUDE_COUNT");
+    reg_expect(12'h018, 32'h0, "offset 018");
+    reg_expect(12'h01C, 32'h0, "offset 01C");
+    reg_expect(12'h034, 32'h0, "offset 034");
+    reg_expect(12'hFFC, 32'h0, "offset FFC");
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+
+    // Access types
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write", 32'h0001_0FFF);
+    reg_write(REG_CELLS, 32'h1234_5678);
+    reg_write(REG_SKIPPED, 32'hFFFF_FFFF);
+    reg_expect(REG_CELLS, 32'h0, "CELL_COUNT after a write");
+    reg_expect(REG_SKIPPED, 32'h0, "SKIP_COUNT after a write");
+    reg_write(12'h034, 32'hFFFF_FFFF);
+    reg_expect(12'h034, 32'h0, "offset 034 after a write");
+    reg_write(REG_IRQMASK, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQMASK, 32'h3FFF, "IRQ_MASK all ones");
+    reg_write(REG_IRQMASK, 32'h2A5A);
+    reg_expect(REG_IRQMASK, 32'h2A5A, "IRQ_MASK pattern");
+    reg_write(12'h016, 32'h0155);
+    reg_expect(REG_IRQMASK, 32'h0155, "IRQ_MASK written at offset 016");
+    reg_expect(12'h003, ID_VALUE, "ID read at offset 003");
+    reg_write(REG_IRQMASK, 32'h0);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a write of 0");
+    reg_write(REG_LIVE, 32'hFF);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after a write of ones");
+    reg_write(REG_ALARM, 32'hFFFF_FFFF);
+    reg_expect(REG_ALARM, 32'h0, "ALARM after a clear");
+
+    // Traffic
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(10);
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS while aligned", 32'h0011_0000);
+
+    // Slice alarm and interrupt mask
+    flip(2, model.next_seq + 2, 1, 0, 3);
+    wait_output(model.next_seq + 4);
+    pclk_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high with the slice alarm masked");
+    reg_expect(REG_ALARM, 32'h004, "ALARM after a slice error on plane 2");
+    reg_write(REG_IRQMASK, 32'h0004);
+    pclk_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with the slice alarm of plane 2 unmasked");
+    reg_write(REG_IRQMASK, 32'h0003);
+    pclk_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high with only other alarms unmasked");
+    reg_write(REG_IRQMASK, 32'h3FFF);
+    reg_write(REG_ALARM, 32'h0);
+    reg_expect(REG_ALARM, 32'h004, "ALARM after a write of zeros");
+    pclk_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with every alarm unmasked");
+    reg_write(REG_ALARM, 32'h004);
+    reg_expect(REG_ALARM, 32'h0, "ALARM after its clear");
+    pclk_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after the alarm was cleared");
+
+    // Cell error alarm
+    flip(0, model.next_seq + 2, 2, 1, 4);
+    flip(1, model.next_seq + 2, 0, 3, 11);
+    wait_output(model.next_seq + 4);
+    reg_expect(REG_ALARM, 32'h1003, "ALARM after a cell error");
+    pclk_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low after a cell error");
+    reg_write(REG_ALARM, 32'h1003);
+    reg_write(REG_IRQMASK, 32'h0);
+
+    // Exclusion and rejoin by register writes
+    model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
+    latency_expect(model.last_seq + 1, -1, -1);
+    reg_write(REG_LIVE, 32'h0D);
+    model.set_mode(1, model.next_seq, MODE_EXCLUDED);
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h0D, "LIVE after a write of 0 to plane 1");
+    model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
+    reg_write(REG_LIVE, 32'h0F);
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 1");
+    model.set_mode(1, model.next_seq, MODE_LIVE);
+    quiesce();
+    check_registers(8'h0F);
+
+    // Rejoin pending while the source is silent
+    reg_write(REG_LIVE, 32'h07);
+    reg_write(REG_LIVE, 32'h0F);
+    reg_expect(REG_LIVE, 32'h87, "LIVE with plane 3 waiting to rejoin");
+    model.set_mode(3, model.next_seq, MODE_UNSURE);
+    model.set_mode(3, model.next_seq + 2, MODE_LIVE);
+    traffic_on = 1'b1;
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after plane 3 rejoined");
+
+    // Resync skips cells
+    latency_expect(model.last_seq + 1, -1, -1);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cells(12);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a resync");
+    if (model.skipped == 0)
+      fail("no cell skipped by a resync");
+
+    // Every plane excluded: the tables fill and drop
+    for (int p = 0; p < PLANES; p++)
+      model.set_mode(p, model.last_seq + 1, MODE_UNSURE);
+    reg_write(REG_LIVE, 32'h00);
+    clk_cycles(64);
+    begin
+      longint seen;
+      seen = cells_total;
+      clk_cycles(4 * 56);
+      if (cells_total != seen)
+        fail("cells sent with no live plane");
+    end
+    reg_expect(REG_LIVE, 32'h00, "LIVE with every plane excluded");
+    model.alarm_expect[7:4] = 4'hF;
+    reg_expect(REG_ALARM, 32'h00F0, "ALARM drops with every plane excluded", 32'h00F0);
+    reg_write(REG_LIVE, 32'h0F);
+    wait_cells(12);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after every plane rejoined");
+    for (int p = 0; p < PLANES; p++)
+      model.set_mode(p, model.next_seq, MODE_LIVE);
+    latency_expect(model.next_seq, 13, 16);
+    wait_cells(12);
+    quiesce();
+    check_registers(8'h0F);
+
+    // Counters are read-only
+    reg_write(REG_CELLS, 32'h0);
+    reg_write(REG_ERRORS, 32'h0);
+    reg_write(REG_REBUILT, 32'h0);
+    reg_write(REG_EXCLUDE, 32'h5);
+    check_registers(8'h0F);
+
+    // Every alarm unmasked, then cleared
+    reg_write(REG_IRQMASK, 32'h3FFF);
+    pclk_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with alarms pending and unmasked");
+    reg_write(REG_ALARM, 32'h3FFF);
+    reg_expect(REG_ALARM, 32'h0, "ALARM after clearing every bit");
+    pclk_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after every alarm was cleared");
+    reg_write(REG_IRQMASK, 32'h0);
+  endtask
+
+  // Silent plane at the end of reset, planes locking at different times
+  task automatic test_acquire();
+    power_on_reset();
+    mute = 4'b0100;
+    traffic_on = 1'b1;
+    model.note_exclusion(2);
+    wait_cells(48, 4000);
+    quiesce();
+    check_registers(8'h0B);
+    if (model.skipped != 0)
+      fail("cells counted as skipped at the first acquisition");
+
+    mute = 4'b0000;
+    latency_expect(model.next_seq, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(16);
+    quiesce();
+    check_registers(8'h0B);
+
+    // Planes start one after another, all inside the window
+    core_reset_assert();
+    clk_cycles(6);
+    core_reset_release();
+    latency_expect(0, 13, 13);
+    mute = 4'b1110;
+    traffic_on = 1'b1;
+    clk_cycles(4 * 6);
+    mute = 4'b1100;
+    clk_cycles(4 * 8);
+    mute = 4'b0100;
+    clk_cycles(4 * 10);
+    mute = 4'b0000;
+    wait_cells(24);
+    quiesce();
+    check_registers(8'h0F);
+    if (model.skipped != 0 || model.rebuilt_max != 0)
+      fail("planes locking at different times cost skipped or rebuilt cells");
+  endtask
+
+  // Plane losing lock between a hit and its read
+  task automatic test_lock_loss();
+    power_on_reset();
+    latency_expect(0, 13, 13);
+    for (int round = 0; round < 10; round++) begin
+      int     lead;
+      longint bad;
+
+      // Plane 1 a few cycles early, so that the loss of lock sweeps across a read
+      lead = (round < 5) ? round + 2 : round;
+      for (int p = 0; p < PLANES; p++)
+        if (p != 1)
+          push_idle(p, lead);
+      latency_expect(model.next_seq, 13, 13);
+      traffic_on = 1'b1;
+      wait_cells(10);
+
+      // Two slices in a row with marker errors, the second found at word 0 or word 3
+      bad = model.next_seq + 2;
+      if (round < 5) begin
+        flip(1, bad, 2, 2, 19);
+        flip(1, bad + 1, 0, 2, 19);
+      end else begin
+        flip(1, bad, 0, 3, 19);
+        flip(1, bad + 1, 3, 3, 19);
+      end
+      model.set_mode(1, bad - 4, MODE_UNSURE);
+      latency_expect(bad - 4, -1, -1);
+      model.note_exclusion(1);
+      wait_output(bad + 12);
+      quiesce();
+      check_registers(8'h0D);
+
+      // Rejoin, pending until the source sends again
+      reg_write(REG_LIVE, 32'h0F);
+      reg_expect(REG_LIVE, 32'h2D, "LIVE with plane 1 waiting to rejoin");
+      model.set_mode(1, model.next_seq, MODE_UNSURE);
+      model.set_mode(1, model.next_seq + 2, MODE_LIVE);
+    end
+    for (int p = 0; p < PLANES; p++)
+      if (p != 1)
+        push_idle(p, 8);
+    traffic_on = 1'b1;
+    wait_cells(10);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the last rejoin");
+    quiesce();
+    check_registers(8'h0F);
+    if (model.errors_out != 0)
+      fail("cell_err after a loss of lock on one plane");
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    longint seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    model = new(seed, 4090);
+
+    case (test_name)
+      "workload":   test_workload();
+      "lanes":      test_lanes();
+      "window":     test_window();
+      "early":      test_early();
+      "rejoin":     test_rejoin();
+      "faults":     test_faults();
+      "errors":     test_errors();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "registers":  test_registers();
+      "acquire":    test_acquire();
+      "lock_loss":  test_lock_loss();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
