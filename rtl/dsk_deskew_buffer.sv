@@ -20,14 +20,12 @@ module dsk_deskew_buffer
   output logic [WORD_W-1:0]            read_data
 );
 
-  // Plane word, data of lanes 3 to 0 above their parity bits
+  // Plane word, data of lanes 3 to 0 below their parity bits
   logic [WORD_W-1:0] plane_word;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      plane_word[16*l +: 16]    = word[l][15:0];
-      plane_word[64 + 2*l +: 2] = word[l][17:16];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign plane_word[16*l +: 16]    = word[l][15:0];
+    assign plane_word[64 + 2*l +: 2] = word[l][17:16];
   end
 
   // Slot pointer, advanced after word 3 of every written slice

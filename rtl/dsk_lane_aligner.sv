@@ -22,23 +22,28 @@ module dsk_lane_aligner
   localparam int MARKER = LANE_W - 1;
   localparam int BODY_W = LANE_W - 1;
 
+  // Markers are kept apart from data, parity and tag bits, which need no reset
+  logic [LANES-1:0][BODY_W-1:0] rx_body;
+  logic [LANES-1:0]             rx_marker;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_split
+    assign rx_body[l]   = rx_lane[l][BODY_W-1:0];
+    assign rx_marker[l] = rx_lane[l][MARKER];
+  end
+
   // Lane input registers
   logic [LANES-1:0][BODY_W-1:0] lane_body;
   logic [LANES-1:0]             lane_marker;
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_body[l] <= rx_lane[l][BODY_W-1:0];
-    end
+    lane_body <= rx_body;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_marker <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_marker[l] <= rx_lane[l][MARKER];
-      end
+      lane_marker <= rx_marker;
     end
   end
 
@@ -49,12 +54,26 @@ module dsk_lane_aligner
 
   assign any_late = |late;
 
-  // Lane taps, current and up to two cycles old
-  logic [LANES-1:0][LANE_W-1:0] tap0;
-  logic [LANES-1:0][LANE_W-1:0] tap1;
-  logic [LANES-1:1][LANE_W-1:0] tap2;
-  logic [LANES-1:0][LANE_W-1:0] aligned;
-  logic                         fifo_ptr;
+  // Lane 0 is never read two cycles late, so one delay register serves it
+  logic [BODY_W-1:0] delay_body;
+  logic              delay_marker;
+
+  always_ff @(posedge clk) begin
+    delay_body <= lane_body[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_marker <= 1'b0;
+    end else begin
+      delay_marker <= lane_marker[0];
+    end
+  end
+
+  // Two-entry FIFOs of lanes 1 to 3, written alternately, entry k of lane l at 2l+k
+  logic [2*LANES-1:2][BODY_W-1:0] fifo_body;
+  logic [2*LANES-1:2]             fifo_marker;
+  logic                           fifo_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,95 +83,82 @@ module dsk_lane_aligner
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      tap0[l] = {lane_marker[l], lane_body[l]};
+  for (genvar n = 2; n < 2*LANES; n++) begin : g_entry
+    logic              entry_enable;
+    logic              entry_clk;
+    logic [BODY_W-1:0] entry_body;
+    logic              entry_marker;
+
+    assign entry_enable = (n % 2 == 0) ? ~fifo_ptr : fifo_ptr;
+
+    dsk_clkgate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_body <= lane_body[n/2];
     end
-  end
 
-  // Lane 0 is never read two cycles late, so one delay register serves it
-  logic [BODY_W-1:0] lane0_body;
-  logic              lane0_marker;
-
-  always_ff @(posedge clk) begin
-    lane0_body <= lane_body[0];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane0_marker <= 1'b0;
-    end else begin
-      lane0_marker <= lane_marker[0];
-    end
-  end
-
-  assign tap1[0]    = {lane0_marker, lane0_body};
-  assign aligned[0] = any_late ? tap1[0] : tap0[0];
-
-  // Two-entry FIFOs of lanes 1 to 3, written alternately
-  for (genvar l = 1; l < LANES; l++) begin : g_fifo
-    logic [1:0]              entry_clk;
-    logic [1:0][BODY_W-1:0]  entry_body;
-    logic [1:0]              entry_marker;
-    logic [LANE_W-1:0]       entry0;
-    logic [LANE_W-1:0]       entry1;
-    logic                    use_tap0;
-    logic                    use_tap2;
-    logic                    use_entry0;
-
-    for (genvar k = 0; k < 2; k++) begin : g_entry
-      dsk_clkgate u_gate (
-        .clk       (clk),
-        .enable    (k == 0 ? ~fifo_ptr : fifo_ptr),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk[k])
-      );
-
-      always_ff @(posedge entry_clk[k]) begin
-        entry_body[k] <= lane_body[l];
-      end
-
-      always_ff @(posedge entry_clk[k] or negedge rst_n) begin
-        if (!rst_n) begin
-          entry_marker[k] <= 1'b0;
-        end else begin
-          entry_marker[k] <= lane_marker[l];
-        end
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_marker <= 1'b0;
+      end else begin
+        entry_marker <= lane_marker[n/2];
       end
     end
 
-    assign entry0  = {entry_marker[0], entry_body[0]};
-    assign entry1  = {entry_marker[1], entry_body[1]};
-    assign tap1[l] = fifo_ptr ? entry0 : entry1;
-    assign tap2[l] = fifo_ptr ? entry1 : entry0;
+    assign fifo_body[n]   = entry_body;
+    assign fifo_marker[n] = entry_marker;
+  end
 
-    // Tap that lines lane l up with the latest lane
-    assign use_tap0   = any_late ? late[l] : ~early[l];
-    assign use_tap2   = any_late & early[l];
-    assign use_entry0 = use_tap2 ? ~fifo_ptr : fifo_ptr;
-    assign aligned[l] = use_tap0 ? tap0[l] : (use_entry0 ? entry0 : entry1);
+  // Markers one and two cycles old
+  logic [LANES-1:0] marker1;
+  logic [LANES-1:1] marker2;
+
+  assign marker1[0] = delay_marker;
+
+  for (genvar l = 1; l < LANES; l++) begin : g_marker
+    assign marker1[l] = fifo_ptr ? fifo_marker[2*l] : fifo_marker[2*l+1];
+    assign marker2[l] = fifo_ptr ? fifo_marker[2*l+1] : fifo_marker[2*l];
+  end
+
+  // Tap that lines each lane up with the latest lane
+  logic [LANES-1:0][BODY_W-1:0] aligned_body;
+  logic [LANES-1:0]             aligned_marker;
+
+  assign aligned_body[0]   = any_late ? delay_body : lane_body[0];
+  assign aligned_marker[0] = any_late ? delay_marker : lane_marker[0];
+
+  for (genvar l = 1; l < LANES; l++) begin : g_select
+    logic use_tap0;
+    logic use_tap2;
+    logic use_entry0;
+
+    assign use_tap0          = any_late ? late[l] : ~early[l];
+    assign use_tap2          = any_late & early[l];
+    assign use_entry0        = use_tap2 ? ~fifo_ptr : fifo_ptr;
+    assign aligned_body[l]   = use_tap0 ? lane_body[l] : (use_entry0 ? fifo_body[2*l] : fifo_body[2*l+1]);
+    assign aligned_marker[l] = use_tap0 ? lane_marker[l] : (use_entry0 ? fifo_marker[2*l] : fifo_marker[2*l+1]);
   end
 
   // Offset measurement on lane 0's marker one cycle old
   logic [LANES-1:1] found_late;
   logic [LANES-1:1] found_early;
-  logic [LANES-1:1] found_one;
+  logic [LANES-1:1] found_aligned;
   logic             measure;
   logic             measure_ok;
   logic             offsets_differ;
   logic             offsets_load;
   logic             count_clear;
 
-  always_comb begin
-    for (int l = 1; l < LANES; l++) begin
-      found_late[l]  = tap0[l][MARKER] & ~tap1[l][MARKER] & ~tap2[l][MARKER];
-      found_early[l] = tap2[l][MARKER] & ~tap0[l][MARKER] & ~tap1[l][MARKER];
-      found_one[l]   = found_late[l] | found_early[l] | (tap1[l][MARKER] & ~tap0[l][MARKER] & ~tap2[l][MARKER]);
-    end
-  end
-
-  assign measure        = ~locked & tap1[0][MARKER];
-  assign measure_ok     = &found_one;
+  assign found_late     = lane_marker[LANES-1:1] & ~marker1[LANES-1:1] & ~marker2;
+  assign found_early    = marker2 & ~lane_marker[LANES-1:1] & ~marker1[LANES-1:1];
+  assign found_aligned  = marker1[LANES-1:1] & ~lane_marker[LANES-1:1] & ~marker2;
+  assign measure        = ~locked & marker1[0];
+  assign measure_ok     = &(found_late | found_early | found_aligned);
   assign offsets_differ = (found_late != late) | (found_early != early);
   assign offsets_load   = measure & measure_ok & offsets_differ;
   assign count_clear    = measure & (~measure_ok | offsets_differ);
@@ -177,7 +183,7 @@ module dsk_lane_aligner
       framed     <= 1'b0;
       word_index <= '0;
     end else begin
-      framed     <= slice_next | aligned[0][MARKER];
+      framed     <= slice_next | aligned_marker[0];
       word_index <= slice_next ? word_index + 2'd1 : 2'd0;
     end
   end
@@ -187,25 +193,19 @@ module dsk_lane_aligner
   logic [LANES-1:0]             word_marker;
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      word_body[l] <= aligned[l][BODY_W-1:0];
-    end
+    word_body <= aligned_body;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_marker <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        word_marker[l] <= aligned[l][MARKER];
-      end
+      word_marker <= aligned_marker;
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      word[l] = {word_marker[l], word_body[l]};
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_word
+    assign word[l] = {word_marker[l], word_body[l]};
   end
 
   // Lock after two good slices, loss after two with a marker error

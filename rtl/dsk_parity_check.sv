@@ -15,21 +15,17 @@ module dsk_parity_check
   output logic [2*LANES-1:0]           byte_error,
   output logic                         slice_marker_error,
   output logic                         slice_tag_error,
-  output logic [TAG_W-1:0]             entry_tag,
-  output logic                         entry_err,
+  output logic [TAG_W-1:0]             desc_tag,
+  output logic                         desc_err,
   output logic                         alarm
 );
 
   localparam int MARKER  = LANE_W - 1;
   localparam int TAG_BIT = LANE_W - 2;
 
-  // Odd byte parity
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < 2; b++) begin
-        byte_error[2*l+b] = ~(^word[l][8*b +: 8] ^ word[l][16+b]);
-      end
-    end
+  // Odd byte parity, byte b of lane l at 2l+b
+  for (genvar n = 0; n < 2*LANES; n++) begin : g_byte
+    assign byte_error[n] = ~(^word[n/2][8*(n%2) +: 8] ^ word[n/2][16 + n%2]);
   end
 
   // Marker position
@@ -38,11 +34,9 @@ module dsk_parity_check
   logic             marker_bad;
   logic             word_error;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      marker[l]   = word[l][MARKER];
-      tag_bits[l] = word[l][TAG_BIT];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign marker[l]   = word[l][MARKER];
+    assign tag_bits[l] = word[l][TAG_BIT];
   end
 
   assign marker_bad = framed & ((word_index == 2'd0) ? ~&marker[LANES-1:1] : |marker);
@@ -79,8 +73,8 @@ module dsk_parity_check
   assign final_tag          = slice_tag_error ? last_tag + 1'b1 : tag_shift;
 
   // Descriptor fields, written at word 2 and final at word 3
-  assign entry_tag = word_index[0] ? final_tag : {tag_bits, tag_shift[TAG_W-1:LANES]};
-  assign entry_err = word_index[0] ? slice_error : (error_so_far | word_error);
+  assign desc_tag = word_index[0] ? final_tag : {tag_bits, tag_shift[TAG_W-1:LANES]};
+  assign desc_err = word_index[0] ? slice_error : (error_so_far | word_error);
 
   // Last tag, also taken from the slices before the lock
   always_ff @(posedge clk) begin

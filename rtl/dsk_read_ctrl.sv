@@ -10,9 +10,9 @@ module dsk_read_ctrl
   input  logic              rst_n,
   input  logic              rd_req,
   input  logic              lookup_hit,
-  input  logic              entry_valid,
-  input  logic [SLOT_W-1:0] entry_slot,
-  input  logic              entry_err,
+  input  logic              match_valid,
+  input  logic [SLOT_W-1:0] match_slot,
+  input  logic              match_err,
   output logic              free_entries,
   output logic              read_en,
   output logic [7:0]        read_addr,
@@ -34,7 +34,7 @@ module dsk_read_ctrl
   // A read is good while its matched descriptor is still valid
   logic good;
 
-  assign good         = lookup_hit & entry_valid;
+  assign good         = lookup_hit & match_valid;
   assign free_entries = request & good;
 
   // Address sequence of words 0 to 3
@@ -45,7 +45,7 @@ module dsk_read_ctrl
 
   always_ff @(posedge clk) begin
     if (request) begin
-      read_addr[7:2] <= entry_slot;
+      read_addr[7:2] <= match_slot;
     end
     read_addr[1:0] <= request ? 2'd0 : read_addr[1:0] + 2'd1;
   end
@@ -74,7 +74,7 @@ module dsk_read_ctrl
       rd_err     <= 1'b0;
     end else begin
       if (request) begin
-        read_error <= ~good | entry_err;
+        read_error <= ~good | match_err;
       end
       data_valid <= addressing;
       data_error <= read_error;
