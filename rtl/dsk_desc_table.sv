@@ -200,9 +200,10 @@ module dsk_desc_table
     end
   end
 
-  // Matched entry for the read
+  // Matched entry for the read. An entry evicted on this edge counts as gone,
+  // because with ENTRIES equal to SLOTS its slot is the one being rewritten.
   always_comb begin
-    match_valid = |(match_first & valid);
+    match_valid = |(match_first & valid & ~({ENTRIES{evict}} & at_pos));
     match_err   = |(match_first & err);
     match_slot  = '0;
     for (int i = 0; i < ENTRIES; i++) begin

@@ -6,7 +6,7 @@
 package dsk_pkg;
 
   // Sizes
-  localparam int ENTRIES    = 48;
+  localparam int ENTRIES    = 64;
   localparam int SLOTS      = 64;
   localparam int SLOT_W     = 6;
   localparam int TAG_W      = 12;
