@@ -177,10 +177,11 @@ module dsk_align_ctrl
   // Rejoin
   // ---------------------------------------------------------------------------
 
-  // A rejoining plane is flushed and waits four edges before its head is used,
-  // like the spacing counter. When no plane is live it joins at once and is
-  // flushed again, so that acquisition starts from fresh descriptors and not
-  // from a table that filled while it waited unpruned.
+  // A rejoining plane is flushed and waits four edges before its head is used.
+  // While aligned it joins on any edge, beside a release or not, and is not
+  // part of a release on the edge it joins. When no plane is live it joins at
+  // once and is flushed again, so that acquisition starts from fresh
+  // descriptors and not from a table that filled while it waited unpruned.
   logic [1:0]        rejoin_wait [PLANES];
   logic [PLANES-1:0] rejoin_ready;
   logic [PLANES-1:0] rejoin_start;
@@ -196,7 +197,7 @@ module dsk_align_ctrl
 
   assign rejoin_start  = {PLANES{live_wr}} & live_wdata & ~live & ~rejoin;
   assign rejoin_cancel = {PLANES{live_wr}} & ~live_wdata;
-  assign join_run      = {PLANES{run}} & rejoin_ready & ~rejoin_cancel & head_vld & ~head_newer;
+  assign join_run      = {PLANES{lkp_vld & ~resync}} & rejoin_ready & ~rejoin_cancel & head_vld & ~head_newer;
   assign join_alone    = {PLANES{~any_live}} & rejoin_ready & ~rejoin_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,14 +282,12 @@ module dsk_align_ctrl
     end
   end
 
+  // skip_from trails lkp_tag by one cycle, and lkp_tag holds for four edges
+  // after it is taken, so the distance is computed in the next cycle
   always_ff @(posedge clk) begin
-    if (take) begin
-      skip_from <= lkp_tag;
-    end
+    skip_from <= lkp_tag;
   end
 
-  // lkp_tag holds for four edges after it is taken, so the distance is
-  // computed from it in the next cycle
   assign skipped   = (lkp_tag - skip_from) & {TAG_W{skip_due}};
   assign acquiring = ~lkp_vld & any_live;
 
@@ -297,8 +296,18 @@ module dsk_align_ctrl
   // ---------------------------------------------------------------------------
 
   // Releases at least four cycles apart. rd_req is low in reset and for three
-  // edges after it, so the check needs no disable.
-  assert property (@(posedge clk) |rd_req |-> ~|$past(rd_req, 1) && ~|$past(rd_req, 2) && ~|$past(rd_req, 3))
-    else $error("releases closer than four cycles");
+  // edges after it, so the history needs no reset.
+  logic [2:0] released;
+
+  always_ff @(posedge clk) begin
+    released <= {released[1:0], |rd_req};
+  end
+
+  always_ff @(posedge clk) begin
+    if (|rd_req) begin
+      assert (released == 3'b000)
+        else $error("releases closer than four cycles");
+    end
+  end
 
 endmodule
