@@ -14,14 +14,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.233, "target_ns": 7.233}
+    {
+      "port": "clk",
+      "period_ns": 7.233,
+      "target_ns": 7.233
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dsk_tb",
     "files": [
       "rtl/dsk_sync.sv",
       "rtl/dsk_rst_sync.sv",
+      "rtl/dsk_rst_dist.sv",
       "rtl/dsk_align_ctrl.sv",
       "rtl/dsk_merge.sv",
       "rtl/dsk_regs.sv",
@@ -51,9 +60,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dsk_ref_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dsk_plane/config.mk", "sdc": ["constraints/dsk_plane_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dsk_plane/config.mk",
+    "sdc": [
+      "constraints/dsk_plane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,7 +41,7 @@ Word    Tag channel of lane *l*
 
 Idle words have both control bits low. Each lane of a plane must lie within one cycle of
 lane 0, early or late. Planes may be skewed against each other by up to WINDOW = ENTRIES - 8
-slice times (40 at ENTRIES = 48), measured between the latest lanes of the two planes. Tags
+slice times (56 at ENTRIES = 64), measured between the latest lanes of the two planes. Tags
 advance by one from slice to slice. The plane word is {lane 3, lane 2, lane 1, lane 0}, and the
 72-bit word used inside the deskewer is given below.
 

@@ -25,15 +25,16 @@ which runs on ``pclk`` at 50 MHz, asynchronous to the core. The process is IHP S
 standard cells and SRAM macros. The port, register and lane formats are given in the interface
 specification (Egress Plane Deskewer Interface).
 
-The main sizes are listed below. ENTRIES is a parameter of the package ``dsk_pkg``.
+The main sizes are listed below. ENTRIES is a constant of the package ``dsk_pkg``, set to 64 from the first synthesis (the
+runs record Descriptor Entries from the First Synthesis).
 
 =====================  ========  ===============================================
 Quantity               Value     Note
 =====================  ========  ===============================================
-Descriptor entries     48        ENTRIES, accepted range 32 to 64
+Descriptor entries     64        ENTRIES, accepted range 32 to 64
 Deskew slots           64        four 72-bit words each, 256 SRAM words
-Skew window            40        WINDOW = ENTRIES - 8, in slice times
-Lead level             41        LEAD_LEVEL = ENTRIES - 7, valid descriptors
+Skew window            56        WINDOW = ENTRIES - 8, in slice times
+Lead level             57        LEAD_LEVEL = ENTRIES - 7, valid descriptors
 Tag width              12 bits   arithmetic modulo 4096
 Latency                13        cycles, lanes and planes aligned
 Latency, worst lanes   15        cycles, one lane early and one late
@@ -138,7 +139,9 @@ the expected tag moves on.
 ----------------
 
 When ``rd_req`` is captured, the read is good if the result register shows a hit and the
-matched entry is still valid in that cycle. On the next edge the read address of word 0 is
+matched entry is still valid in that cycle and is not evicted on the edge that ends it. The
+last condition matters at 64 entries, where the oldest entry's slot is the one that the next
+slice rewrites. On the next edge the read address of word 0 is
 registered and, for a good read, the matched entry and every older one are freed. Words 1, 2
 and 3 follow on the next three cycles. The read data register sits at the SRAM outputs and
 drives ``rd_data`` with no logic between. ``rd_vld`` is high for the four words and ``rd_err``
@@ -173,7 +176,10 @@ In each cycle the first of the following rules that applies is taken.
       plus one and ``lkp_vld`` rises. The skipped-cell counter adds the distance from the old
       expected tag, except at the first acquisition after reset.
    c. Otherwise, if a live plane asserts ``lead``, the live planes without a valid head are
-      excluded and the acquisition goes on with the rest.
+      excluded and the acquisition goes on with the rest. If the planes without a head
+      outnumber those with one, the planes with a head are excluded instead, because a plane
+      that leads the others by more than the window fills its table while they are still
+      empty. A tie excludes the planes without a head.
 
 3. While aligned (``lkp_vld`` high):
 
@@ -188,9 +194,13 @@ In each cycle the first of the following rules that applies is taken.
    ``flush`` pulses, so that descriptors from before its exclusion cannot match after a tag
    wrap. From the fourth edge after the flush, while aligned, the plane becomes live as soon as
    it has a valid head equal to or older than the expected tag. Releases then wait for it under
-   the normal window rule. With no live plane, a rejoining plane becomes live four edges after
-   its flush and an acquisition starts. A register write of 0 to a live bit excludes that
-   plane at once.
+   the normal window rule. The rejoin is checked in every aligned cycle beside rules 3a to 3c and
+   never holds up a release. With no live plane, a rejoining plane becomes live four edges
+   after its flush, its ``flush`` pulses again, and an acquisition starts. The second flush
+   discards descriptors that piled up while nothing pruned the table, because an acquisition
+   from a full table would leave a backlog of ENTRIES - 1 cells that never drains at full rate.
+   A register write of 0 to a live bit excludes that plane at once, and to a rejoining plane
+   it cancels the rejoin.
 
 Acquiring at the newest head plus one places the lookup for the next cell before its
 descriptor is written, so with aligned planes at full rate every release falls on edge 7 of
