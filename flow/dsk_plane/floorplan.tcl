@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Plane partition SRAM stack, pins and reserved areas
+# ------------------------------------------------------------------------------
+
+source $::env(DSK_FLOW)/tcl/common.tcl
+
+set block [ord::get_db_block]
+lassign [core_box] core_left core_bottom core_right core_top
+lassign [die_box]  die_left  die_bottom  die_right  die_top
+
+# ------------------------------------------------------------------------------
+# SRAM stack against the west and north edges
+# ------------------------------------------------------------------------------
+
+set data   [lsort [instances_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]]
+set parity [instances_of_master RM_IHPSG13_2P_256x16_c2_bm_bist]
+if {[llength $data] != 2 || [llength $parity] != 1} {
+  utl::error FLW 910 "Expected two data SRAMs and one parity SRAM, found [llength $data] and [llength $parity]"
+}
+
+set sram_height 136.97
+set channel     60.0
+set stack_gap   4.0
+
+# The two data SRAMs face each other across the pin channel, which holds their
+# write and read registers. The parity SRAM below them faces the logic.
+set north_y  [expr {$core_top - $sram_height}]
+set south_y  [expr {$north_y - $channel - $sram_height}]
+set parity_y [expr {$south_y - $stack_gap - $sram_height}]
+
+place_sram [lindex $data 0] $core_left $north_y  R0
+place_sram [lindex $data 1] $core_left $south_y  MX
+place_sram $parity          $core_left $parity_y R0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Every north pin lies in the corridor east of the stack, on Metal2 and
+# Metal4 in turn, grouped by interface from west to east.
+set north_pins [ports_in_order {
+  rd_data rd_vld rd_err
+  lkp_hit head_vld lead head_tag
+  clk rst_n
+  lkp_tag lkp_vld flush rd_req
+  alarm drop
+  test_mode scan_en scan_in scan_out
+}]
+set corridor_centre 750.0
+set north_pitch     0.48
+set north_start [expr {$corridor_centre - ([llength $north_pins] - 1) * $north_pitch / 2}]
+place_edge_pins $north_pins north $north_start $north_pitch {Metal2 Metal4}
+
+# Lanes in lane order along the east 60% of the south edge
+set lane_pins [ports_in_order {rx_lane0 rx_lane1 rx_lane2 rx_lane3}]
+set lane_west  [expr {$die_left + 0.4 * ($die_right - $die_left) + 8.0}]
+set lane_pitch [expr {floor(($core_right - 8.0 - $lane_west) / ([llength $lane_pins] - 1) / 0.48) * 0.48}]
+place_edge_pins $lane_pins south $lane_west $lane_pitch {Metal2 Metal4}
+
+check_all_pins_placed
+
+# ------------------------------------------------------------------------------
+# Reserved areas
+# ------------------------------------------------------------------------------
+
+# The corridor carries the read buses and the lookup nets to the north pins,
+# so cells there are kept sparse.
+set corridor_west [expr {$core_left + 702.83 + 2.0}]
+partial_blockage $corridor_west $parity_y $core_right $core_top 40
+
+# Low-density area beside the slice parity checker, kept for a later change
+# to its alarm
+partial_blockage 300.0 $core_bottom 380.0 [expr {$core_bottom + 80.0}] 30
