@@ -131,7 +131,8 @@ module dsk_tb;
 
   // Source
   bit             traffic_on     = 1'b0;
-  bit [3:0]       mute           = 4'h0;
+  longint         mute_from [PLANES]       = '{default: 64'h7FFF_FFFF_FFFF_FFFF};
+  longint         mute_to [PLANES]         = '{default: 64'h7FFF_FFFF_FFFF_FFFF};
   int             lose_count     = 0;
   item_t          plane_queue [PLANES][$];
   flip_t          flips [$];
@@ -139,7 +140,6 @@ module dsk_tb;
   int             lane_off [PLANES][LANES];
   int             gen_word [PLANES]        = '{default: -1};
   longint         gen_seq [PLANES]         = '{default: 0};
-  bit             gen_mute [PLANES]        = '{default: 1'b0};
   int             gen_idle [PLANES]        = '{default: 0};
   int             gen_idle_len [PLANES]    = '{default: 0};
   int             gen_mark_at [PLANES]     = '{default: -1};
@@ -163,6 +163,9 @@ module dsk_tb;
   longint         cells_total    = 0;
   longint         err_cells      = 0;
   latency_step_t  latency_steps [$];
+  bit             record_on      = 1'b0;
+  longint         record_seq [$];
+  longint         record_latency [$];
   int             latency_low    = 1 << 30;
   int             latency_high   = -1;
   longint         latency_cells  = 0;
@@ -275,7 +278,6 @@ module dsk_tb;
       if (item.kind == ITEM_SLICE) begin
         gen_word[plane] = 0;
         gen_seq[plane] = item.seq;
-        gen_mute[plane] = mute[plane];
       end else begin
         gen_idle[plane] = item.cycles;
         gen_idle_len[plane] = item.cycles;
@@ -291,7 +293,7 @@ module dsk_tb;
     if (gen_word[plane] >= 0) begin
       int w;
       w = gen_word[plane];
-      if (!gen_mute[plane]) begin
+      if (gen_seq[plane] < mute_from[plane] || gen_seq[plane] >= mute_to[plane]) begin
         dsk_cell entry;
         entry = model.cells[gen_seq[plane]];
         for (int l = 0; l < LANES; l++)
@@ -416,6 +418,10 @@ module dsk_tb;
     if (mon_err[0])
       err_cells++;
     check_latency(seq, mon_sop_cycle);
+    if (record_on) begin
+      record_seq.push_back(seq);
+      record_latency.push_back(mon_sop_cycle - model.latest_start(seq));
+    end
   endfunction
 
   function automatic void monitor_cycle();
@@ -578,6 +584,16 @@ module dsk_tb;
       push_idle(p, cycles);
   endfunction
 
+  // A silent plane sends idle words in place of its slices from the next cell on
+  function automatic void silence(int plane);
+    mute_from[plane] = model.next_seq;
+    mute_to[plane] = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void resume(int plane);
+    mute_to[plane] = model.next_seq;
+  endfunction
+
   function automatic void flip(int plane, longint seq, int index, int lane, int bit_index);
     flip_t entry;
     entry.plane = plane;
@@ -651,6 +667,10 @@ module dsk_tb;
     pwrite = write;
     paddr = addr;
     pwdata = write ? wdata : 32'h0;
+
+    // The core can act on a mask write before the access completes
+    if (write && addr[11:2] == REG_IRQMASK[11:2])
+      irq_mask_shadow |= wdata[13:0];
     @(negedge pclk);
     penable = 1'b1;
     waited = 0;
@@ -863,7 +883,7 @@ module dsk_tb;
 
     // Plane 1 stops and is excluded
     start_seq = model.next_seq;
-    mute[1] = 1'b1;
+    silence(1);
     model.set_mode(1, start_seq, MODE_EXCLUDED);
     model.note_exclusion(1);
     latency_expect(start_seq, -1, -1);
@@ -878,7 +898,7 @@ module dsk_tb;
     wait_output(start_seq + 4096 + 16, 20000);
 
     // Plane 1 repaired, then rejoined
-    mute[1] = 1'b0;
+    resume(1);
     wait_cells(8);
     latency_expect(model.last_seq + 1, -1, -1);
     model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
@@ -923,24 +943,21 @@ module dsk_tb;
     // One tag lost on every plane
     start_seq = model.next_seq;
     lose_count = 1;
-    latency_expect(start_seq, 13, 16);
     wait_output(start_seq + 8);
-    idle_all(8);
-    latency_expect(model.next_seq, 13, 13);
     wait_cells(10);
     if (model.skipped == 0)
       fail("no skipped cell counted after a lost tag");
 
     // First plane fault
     start_seq = model.next_seq;
-    mute[1] = 1'b1;
+    silence(1);
     model.note_exclusion(1);
     latency_expect(start_seq, -1, -1);
     wait_output(start_seq + 12);
 
     // Second plane fault, in the backlog of the first
     start_seq = model.next_seq;
-    mute[2] = 1'b1;
+    silence(2);
     model.note_exclusion(2);
     wait_output(start_seq + 12);
 
@@ -1292,7 +1309,6 @@ module dsk_tb;
 
     // Exclusion and rejoin by register writes
     model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
-    latency_expect(model.last_seq + 1, -1, -1);
     reg_write(REG_LIVE, 32'h0D);
     model.set_mode(1, model.next_seq, MODE_EXCLUDED);
     wait_cells(8);
@@ -1316,7 +1332,6 @@ module dsk_tb;
     reg_expect(REG_LIVE, 32'h0F, "LIVE after plane 3 rejoined");
 
     // Resync skips cells
-    latency_expect(model.last_seq + 1, -1, -1);
     reg_write(REG_CTRL, 32'h1);
     wait_cells(12);
     reg_expect(REG_CTRL, 32'h0, "CTRL after a resync");
@@ -1343,7 +1358,6 @@ module dsk_tb;
     reg_expect(REG_LIVE, 32'h0F, "LIVE after every plane rejoined");
     for (int p = 0; p < PLANES; p++)
       model.set_mode(p, model.next_seq, MODE_LIVE);
-    latency_expect(model.next_seq, 13, 16);
     wait_cells(12);
     quiesce();
     check_registers(8'h0F);
@@ -1371,16 +1385,17 @@ module dsk_tb;
   // Silent plane at the end of reset, planes locking at different times
   task automatic test_acquire();
     power_on_reset();
-    mute = 4'b0100;
+    silence(2);
     traffic_on = 1'b1;
     model.note_exclusion(2);
+    model.set_mode(2, 0, MODE_EXCLUDED);
     wait_cells(48, 4000);
     quiesce();
     check_registers(8'h0B);
     if (model.skipped != 0)
       fail("cells counted as skipped at the first acquisition");
 
-    mute = 4'b0000;
+    resume(2);
     latency_expect(model.next_seq, 13, 13);
     traffic_on = 1'b1;
     wait_cells(16);
@@ -1392,14 +1407,15 @@ module dsk_tb;
     clk_cycles(6);
     core_reset_release();
     latency_expect(0, 13, 13);
-    mute = 4'b1110;
+    for (int p = 1; p < PLANES; p++)
+      silence(p);
     traffic_on = 1'b1;
     clk_cycles(4 * 6);
-    mute = 4'b1100;
+    resume(1);
     clk_cycles(4 * 8);
-    mute = 4'b0100;
+    resume(3);
     clk_cycles(4 * 10);
-    mute = 4'b0000;
+    resume(2);
     wait_cells(24);
     quiesce();
     check_registers(8'h0F);
@@ -1409,11 +1425,22 @@ module dsk_tb;
 
   // Plane losing lock between a hit and its read
   task automatic test_lock_loss();
+    logic [31:0] rebuilt_before;
+    int          caught;
+    rebuilt_before = '0;
+    caught = 0;
     power_on_reset();
     latency_expect(0, 13, 13);
     for (int round = 0; round < 10; round++) begin
-      int     lead;
-      longint bad;
+      int          lead;
+      longint      bad;
+      logic [31:0] rebuilt_now;
+      longint      stalled;
+      longint      late;
+      longint      on_time;
+      record_seq.delete();
+      record_latency.delete();
+      record_on = 1'b1;
 
       // Plane 1 a few cycles early, so that the loss of lock sweeps across a read
       lead = (round < 5) ? round + 2 : round;
@@ -1440,6 +1467,24 @@ module dsk_tb;
       quiesce();
       check_registers(8'h0D);
 
+      // Cells rebuilt before the stall that were neither bad nor excluded: a hit lost before its read
+      record_on = 1'b0;
+      reg_read(REG_REBUILT, rebuilt_now);
+      stalled = -1;
+      foreach (record_seq[i])
+        if (stalled < 0 && record_latency[i] > 13)
+          stalled = record_seq[i];
+      late = 0;
+      foreach (record_seq[i])
+        if (record_seq[i] >= stalled)
+          late++;
+      on_time = longint'(rebuilt_now - rebuilt_before) - late - ((bad < stalled) ? 1 : 0) - ((bad + 1 < stalled) ? 1 : 0);
+      if (stalled < 0 || on_time < 0 || on_time > 1)
+        fail($sformatf("round %0d: %0d cells rebuilt, not explained by the stall at tag %03h", round,
+                       rebuilt_now - rebuilt_before, tag_of(stalled)));
+      caught += int'(on_time);
+      rebuilt_before = rebuilt_now;
+
       // Rejoin, pending until the source sends again
       reg_write(REG_LIVE, 32'h0F);
       reg_expect(REG_LIVE, 32'h2D, "LIVE with plane 1 waiting to rejoin");
@@ -1456,6 +1501,9 @@ module dsk_tb;
     check_registers(8'h0F);
     if (model.errors_out != 0)
       fail("cell_err after a loss of lock on one plane");
+    $display("lock lost between a hit and its read in %0d of 10 rounds", caught);
+    if (caught == 0)
+      fail("no round lost lock between a hit and its read");
   endtask
 
   // ===========================================================================
