@@ -147,6 +147,7 @@ module dsk_tb;
   logic [19:0]    hist [PLANES][3][LANES];
   int             hist_word [PLANES][3];
   int             word_now [PLANES]        = '{default: -1};
+  longint         sent_seq [PLANES]        = '{default: -1};
 
   // Output monitor
   bit             monitor_on     = 1'b0;
@@ -302,8 +303,10 @@ module dsk_tb;
           if (flips[i].plane == plane && flips[i].seq == gen_seq[plane] && flips[i].index == w)
             hist[plane][2][flips[i].lane][flips[i].bit_index] ^= 1'b1;
         hist_word[plane][2] = w;
-        if (w == 0)
+        if (w == 0) begin
           model.note_sent(plane, gen_seq[plane], at_cycle + min_offset(plane), slice_status(plane, gen_seq[plane]));
+          sent_seq[plane] = gen_seq[plane];
+        end
       end
       gen_word[plane] = (w == 3) ? -1 : w + 1;
     end else if (gen_idle[plane] > 0) begin
@@ -897,17 +900,23 @@ module dsk_tb;
     traffic_on = 1'b1;
     wait_output(start_seq + 4096 + 16, 20000);
 
-    // Plane 1 repaired, then rejoined
+    // Plane 1 repaired ten slices early, then rejoined. The rejoin flush drops the
+    // slices it already holds, so it joins only at the first slice sent after it.
+    for (int p = 0; p < PLANES; p++)
+      if (p != 1)
+        push_idle(p, 40);
     resume(1);
-    wait_cells(8);
-    latency_expect(model.last_seq + 1, -1, -1);
-    model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
-    reg_write(REG_LIVE, 32'h0F);
-    wait_cells(8);
-    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 1");
-    model.set_mode(1, model.next_seq, MODE_LIVE);
-    latency_expect(model.next_seq, 13, 13);
     wait_cells(12);
+    reg_write(REG_LIVE, 32'h0F);
+    start_seq = sent_seq[1] + 1;
+    model.set_mode(1, start_seq - 4, MODE_UNSURE);
+    model.set_mode(1, start_seq + 1, MODE_LIVE);
+    wait_output(start_seq + 8);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 1");
+    quiesce();
+    check_registers(8'h0F);
+    traffic_on = 1'b1;
+    wait_cells(8);
 
     // Plane 2 excluded by a write, then rejoined one slice late
     model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
@@ -921,10 +930,10 @@ module dsk_tb;
     model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
     latency_expect(model.last_seq + 1, -1, -1);
     reg_write(REG_LIVE, 32'h0F);
+    model.set_mode(2, sent_seq[2] + 2, MODE_LIVE);
+    latency_expect(sent_seq[2] + 2, 13, 13);
     wait_cells(8);
     reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 2 one slice late");
-    model.set_mode(2, model.next_seq, MODE_LIVE);
-    latency_expect(model.next_seq, 13, 13);
     wait_cells(12);
     quiesce();
     check_registers(8'h0F);
@@ -1315,9 +1324,9 @@ module dsk_tb;
     reg_expect(REG_LIVE, 32'h0D, "LIVE after a write of 0 to plane 1");
     model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
     reg_write(REG_LIVE, 32'h0F);
+    model.set_mode(1, sent_seq[1] + 2, MODE_LIVE);
     wait_cells(8);
     reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 1");
-    model.set_mode(1, model.next_seq, MODE_LIVE);
     quiesce();
     check_registers(8'h0F);
 
@@ -1354,10 +1363,10 @@ module dsk_tb;
     model.alarm_expect[7:4] = 4'hF;
     reg_expect(REG_ALARM, 32'h00F0, "ALARM drops with every plane excluded", 32'h00F0);
     reg_write(REG_LIVE, 32'h0F);
+    for (int p = 0; p < PLANES; p++)
+      model.set_mode(p, sent_seq[p] + 2, MODE_LIVE);
     wait_cells(12);
     reg_expect(REG_LIVE, 32'h0F, "LIVE after every plane rejoined");
-    for (int p = 0; p < PLANES; p++)
-      model.set_mode(p, model.next_seq, MODE_LIVE);
     wait_cells(12);
     quiesce();
     check_registers(8'h0F);
