@@ -873,6 +873,45 @@ module dsk_tb;
     wait_cells(12);
     quiesce();
     check_registers(8'h0D);
+
+    // Plane 3 beyond the window after a core reset: excluded in the acquisition
+    core_reset_assert();
+    clk_cycles(6);
+    core_reset_release();
+    latency_expect(0, -1, -1);
+    model.set_mode(3, 0, MODE_EXCLUDED);
+    model.note_exclusion(3);
+    push_idle(3, 4 * (LEAD_LEVEL + 6));
+    traffic_on = 1'b1;
+    wait_cells(20, 4000);
+    reg_expect(REG_LIVE, 32'h07, "LIVE with plane 3 late beyond the window at the acquisition");
+    reg_expect(REG_EXCLUDE, 32'h1, "EXCLUDE_COUNT with plane 3 late beyond the window at the acquisition");
+
+    // Planes 0 to 2 fall idle and the core is reset while plane 3 still delivers its
+    // backlog: plane 3 fills its table alone and must be the one excluded. It then stops.
+    traffic_on = 1'b0;
+    while (plane_queue[0].size() > 0 || gen_word[0] >= 0)
+      @(posedge clk);
+    core_reset_assert();
+    clk_cycles(6);
+    core_reset_release();
+    while (plane_queue[3].size() > LEAD_LEVEL + 4)
+      void'(plane_queue[3].pop_back());
+    if (plane_queue[3].size() < LEAD_LEVEL + 4)
+      fail("plane 3 backlog too short to reach the lead level");
+    latency_expect(0, 13, 13);
+    model.note_exclusion(3);
+    while (!source_idle())
+      @(posedge clk);
+    clk_cycles(16);
+    reg_expect(REG_LIVE, 32'h07, "LIVE after plane 3 filled its table alone in the acquisition");
+    silence(3);
+    traffic_on = 1'b1;
+    wait_cells(16);
+    quiesce();
+    check_registers(8'h07);
+    if (model.errors_out != 0 || model.rebuilt_max != 0 || model.skipped != 0)
+      fail("the acquisition without plane 3 failed, rebuilt or skipped cells");
   endtask
 
   // Plane stop, exclusion, rejoin after a tag wrap, and rejoin one slice late
@@ -939,6 +978,44 @@ module dsk_tb;
     check_registers(8'h0F);
     if (model.errors_out != 0 || model.skipped != 0)
       fail("the rejoin run failed or skipped cells");
+
+    // Plane 1 rejoins while the others are silent and the controller acquires, so its
+    // table fills and drops. When it becomes the only live plane its cells must come
+    // from fresh descriptors, never from a slot that is being rewritten.
+    model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
+    reg_write(REG_LIVE, 32'h0D);
+    model.set_mode(1, model.next_seq, MODE_EXCLUDED);
+    traffic_on = 1'b1;
+    wait_cells(6);
+    start_seq = model.next_seq;
+    silence(0);
+    silence(2);
+    silence(3);
+    wait_output(start_seq - 1);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_LIVE, 32'h0F);
+    clk_cycles(4 * (ENTRIES + 8));
+    reg_expect(REG_LIVE, 32'h2D, "LIVE with plane 1 rejoining beside silent planes");
+    reg_write(REG_LIVE, 32'h02);
+    model.set_mode(1, start_seq, MODE_LIVE);
+    model.alarm_expect[5] = 1'b1;
+    wait_cells(16);
+    reg_expect(REG_LIVE, 32'h02, "LIVE with plane 1 the only live plane");
+    if (err_cells < 16)
+      fail("cells with one live plane were sent without cell_err");
+
+    // Every plane back
+    reg_write(REG_LIVE, 32'h0F);
+    for (int p = 0; p < PLANES; p++)
+      if (p != 1) begin
+        model.set_mode(p, model.next_seq, MODE_UNSURE);
+        model.set_mode(p, model.next_seq + 1, MODE_LIVE);
+        resume(p);
+      end
+    wait_cells(16);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the silent planes rejoined");
+    quiesce();
+    check_registers(8'h0F);
   endtask
 
   // Tag lost on every plane, two successive plane faults, tag lost in the backlog
@@ -1330,10 +1407,19 @@ module dsk_tb;
     quiesce();
     check_registers(8'h0F);
 
-    // Rejoin pending while the source is silent
+    // Rejoin pending while the source is silent, cancelled, then pending again
     reg_write(REG_LIVE, 32'h07);
     reg_write(REG_LIVE, 32'h0F);
     reg_expect(REG_LIVE, 32'h87, "LIVE with plane 3 waiting to rejoin");
+    reg_write(REG_LIVE, 32'h07);
+    reg_expect(REG_LIVE, 32'h07, "LIVE after a write of 0 cancelled the rejoin");
+    traffic_on = 1'b1;
+    model.set_mode(3, model.next_seq, MODE_EXCLUDED);
+    wait_cells(8);
+    reg_expect(REG_LIVE, 32'h07, "LIVE with the rejoin of plane 3 cancelled");
+    quiesce();
+    reg_write(REG_LIVE, 32'h0F);
+    reg_expect(REG_LIVE, 32'h87, "LIVE with plane 3 waiting to rejoin again");
     model.set_mode(3, model.next_seq, MODE_UNSURE);
     model.set_mode(3, model.next_seq + 2, MODE_LIVE);
     traffic_on = 1'b1;
