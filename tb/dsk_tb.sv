@@ -993,6 +993,7 @@ module dsk_tb;
     silence(3);
     wait_output(start_seq - 1);
     reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h0010_0000, "STATUS acquiring with the live planes silent", 32'h0011_0000);
     reg_write(REG_LIVE, 32'h0F);
     clk_cycles(4 * (ENTRIES + 8));
     reg_expect(REG_LIVE, 32'h2D, "LIVE with plane 1 rejoining beside silent planes");
@@ -1606,12 +1607,11 @@ module dsk_tb;
   // ===========================================================================
 
   initial begin
-    longint seed;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    model = new(seed, 4090);
+
+    // Tags start just short of the wrap
+    model = new(1, 4090);
 
     case (test_name)
       "workload":   test_workload();
