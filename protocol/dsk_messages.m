@@ -328,9 +328,10 @@ begin
   return exists p: plane_t do live[p] & !hit(p) endexists;
 end;
 
+-- Needs a live plane: with none there is no head to take the tag from
 function all_heads_newer() : boolean;
 begin
-  return forall p: plane_t do
+  return any_live() & forall p: plane_t do
            !live[p] | (head_vld(p) & newer(head_tag(p), exp))
          endforall;
 end;
@@ -375,6 +376,23 @@ begin
   else
     return D_NONE;
   endif;
+end;
+
+-- Newest head of the live planes, by pairwise compare
+function newest_head() : tag_t;
+var newest: tag_t;
+    first : boolean;
+begin
+  first := true;
+  for p: plane_t do
+    if live[p] then
+      if first | newer(head_tag(p), newest) then
+        newest := head_tag(p);
+      endif;
+      first := false;
+    endif;
+  endfor;
+  return newest;
 end;
 
 procedure join_planes();
@@ -578,8 +596,6 @@ rule "decide"
   decision() != D_NONE
 ==>
 var d     : decision_t;
-    newest: tag_t;
-    first : boolean;
     hits  : count_t;
     misses: count_t;
     hit_p : array [plane_t] of boolean;
@@ -590,16 +606,7 @@ begin
 
   -- Acquire at the newest live head plus one
   case D_ACQUIRE:
-    first := true;
-    for p: plane_t do
-      if live[p] then
-        if first | newer(head_tag(p), newest) then
-          newest := head_tag(p);
-        endif;
-        first := false;
-      endif;
-    endfor;
-    exp     := tag_add(newest, 1);
+    exp     := tag_add(newest_head(), 1);
     lkp_vld := true;
     settled := false;
     skip_ok := true;
@@ -666,10 +673,12 @@ begin
       endfor;
     endif;
 
+  -- Expected tag lost everywhere: take the newest head plus one at once
   case D_REACQUIRE:
-    lkp_vld := false;
-    undefine exp;
+    exp     := tag_add(newest_head(), 1);
     settled := false;
+    skip_ok := true;
+    prune_all();
 
   else
     error "unexpected decision";
