@@ -442,8 +442,17 @@ begin
 
     elsif (!main_live | (head_vld & newer(head_tag, exp))) &
           (!peer_live | (peer_head_vld & newer(peer_head, exp))) then
-      n_vld   := false;
+
+      -- Expected tag lost everywhere: newest head plus one, lkp_vld kept
+      if main_live then
+        newest := head_tag;
+        if peer_live & newer(peer_head, newest) then newest := peer_head; endif;
+      else
+        newest := peer_head;
+      endif;
+      n_exp   := tag_add(newest, 1);
       changed := true;
+      skip_ok := true;
     endif;
   endif;
 
