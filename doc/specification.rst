@@ -188,7 +188,10 @@ In each cycle the first of the following rules that applies is taken.
       that miss are excluded. If they outnumber the planes that hit, the planes that hit are
       excluded instead and an acquisition starts.
    c. Otherwise, when every live plane has a valid head newer than the expected tag, the
-      expected tag has been lost everywhere and an acquisition starts.
+      expected tag has been lost everywhere. The expected tag becomes the newest live head tag
+      plus one at once, and the skipped cells are counted as in an acquisition. ``lkp_vld``
+      stays high, because dropping it for the four edges of a full acquisition would put every
+      later release four edges behind until an idle slice.
 
 4. A register write of 1 to an excluded plane's live bit starts a rejoin. The plane's
    ``flush`` pulses, so that descriptors from before its exclusion cannot match after a tag
