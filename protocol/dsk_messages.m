@@ -13,16 +13,18 @@
 -- level, so the headroom above LEAD_LEVEL that the full design keeps for its
 -- cycle pipeline (7 entries) shrinks to MARGIN entries. SLOTS = ENTRIES + 1
 -- is the largest table that the slots allow: with ENTRIES = SLOTS a plane that
--- reaches acquisition with a full table reads each slot as the next slice
--- overwrites it. A plane may fall LEAD_LEVEL + 1 slices behind the source.
+-- becomes live with a full table (an early plane that rejoins, for example)
+-- has each slot read as its next slice overwrites it, and every live plane
+-- hits, so no window rule removes it. A plane may fall LEAD_LEVEL + 1 slices
+-- behind the source.
 -- The tag space keeps its half-space compare and is larger than twice the
 -- span of tags that can be live at once.
 --
 -- Faults are counted against FAULT_LIMIT: a tag parity error, a lost slice,
 -- a link stop or restart, a loss of lock, a resync request, a LIVE write, and
 -- a start skew that can exceed the window. Progress is required after the
--- `calm traffic` point only while at most one fault has occurred. Runs with
--- FAULT_LIMIT = 3 take about four minutes on four threads and pass as well.
+-- `calm traffic` point only while at most one fault has occurred. A run with
+-- FAULT_LIMIT = 3 takes about five minutes on four threads and passes as well.
 
 -- =============================================================================
 -- Constants
