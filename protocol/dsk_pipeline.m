@@ -184,7 +184,7 @@ begin
 end;
 
 -- =============================================================================
--- Partition helpers
+-- Partition functions
 -- =============================================================================
 
 -- First index at or after wp with a valid entry (optionally matching a tag)
