@@ -196,7 +196,9 @@ In each cycle the first of the following rules that applies is taken.
 4. A register write of 1 to an excluded plane's live bit starts a rejoin. The plane's
    ``flush`` pulses, so that descriptors from before its exclusion cannot match after a tag
    wrap. From the fourth edge after the flush, while aligned, the plane becomes live as soon as
-   it has a valid head equal to or older than the expected tag. Releases then wait for it under
+   it has a valid head equal to or older than the expected tag and its ``lead`` is low. A plane
+   that joined with a full table would have its oldest slot under the next slice's write on
+   every release. Releases then wait for it under
    the normal window rule. The rejoin is checked in every aligned cycle beside rules 3a to 3c and
    never holds up a release. With no live plane, a rejoining plane becomes live four edges
    after its flush, its ``flush`` pulses again, and an acquisition starts. The second flush

@@ -179,7 +179,8 @@ module dsk_align_ctrl
 
   // A rejoining plane is flushed and waits four edges before its head is used.
   // While aligned it joins on any edge, beside a release or not, and is not
-  // part of a release on the edge it joins. When no plane is live it joins at
+  // part of a release on the edge it joins. It never joins with lead high,
+  // because a full table would put its oldest slot under the next write. When no plane is live it joins at
   // once and is flushed again, so that acquisition starts from fresh
   // descriptors and not from a table that filled while it waited unpruned.
   logic [1:0]        rejoin_wait [PLANES];
@@ -197,7 +198,7 @@ module dsk_align_ctrl
 
   assign rejoin_start  = {PLANES{live_wr}} & live_wdata & ~live & ~rejoin;
   assign rejoin_cancel = {PLANES{live_wr}} & ~live_wdata;
-  assign join_run      = {PLANES{lkp_vld & ~resync}} & rejoin_ready & ~rejoin_cancel & head_vld & ~head_newer;
+  assign join_run      = {PLANES{lkp_vld & ~resync}} & rejoin_ready & ~rejoin_cancel & head_vld & ~head_newer & ~lead;
   assign join_alone    = {PLANES{~any_live}} & rejoin_ready & ~rejoin_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin
