@@ -96,6 +96,7 @@ package dsk_ref_model_pkg;
 
     // Output order
     bit           have_last;
+    longint       first_seq;
     longint       last_seq;
     tag_t         last_tag;
 
@@ -126,6 +127,7 @@ package dsk_ref_model_pkg;
     // Core reset: output order and counters start again
     function void restart(longint cycle);
       have_last = 1'b0;
+      first_seq = -1;
       last_seq = 0;
       last_tag = '0;
       cells_out = 0;
@@ -357,6 +359,8 @@ package dsk_ref_model_pkg;
         skipped += diff - 1;
         alarm_expect[13] = 1'b1;
       end
+      if (!have_last)
+        first_seq = seq;
       have_last = 1'b1;
       last_seq = seq;
       last_tag = tag;

@@ -19,6 +19,7 @@ module dsk_tb;
   logic           pclk       = 1'b0;
   logic           rst_n      = 1'b0;
   logic           presetn    = 1'b0;
+  logic           test_mode  = 1'b0;
 
   logic [19:0]    rx [PLANES][LANES];
 
@@ -85,7 +86,7 @@ module dsk_tb;
     .pready     (pready),
     .pslverr    (pslverr),
     .irq        (irq),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (10'b0),
     .scan_out   (scan_out)
@@ -148,6 +149,7 @@ module dsk_tb;
   int             hist_word [PLANES][3];
   int             word_now [PLANES]        = '{default: -1};
   longint         sent_seq [PLANES]        = '{default: -1};
+  longint         sent_cycle [PLANES]      = '{default: -1};
 
   // Output monitor
   bit             monitor_on     = 1'b0;
@@ -175,6 +177,7 @@ module dsk_tb;
   bit             apb_check_on   = 1'b0;
   bit             irq_check_on   = 1'b0;
   logic [13:0]    irq_mask_shadow = '0;
+  realtime        apb_ready_time = 0;
   int             irq_quiet      = 0;
 
   // Multi-dimensional state starts cleared
@@ -306,6 +309,7 @@ module dsk_tb;
         if (w == 0) begin
           model.note_sent(plane, gen_seq[plane], at_cycle + min_offset(plane), slice_status(plane, gen_seq[plane]));
           sent_seq[plane] = gen_seq[plane];
+          sent_cycle[plane] = at_cycle;
         end
       end
       gen_word[plane] = (w == 3) ? -1 : w + 1;
@@ -685,6 +689,7 @@ module dsk_tb;
         break;
       end
     end
+    apb_ready_time = $realtime;
     rdata = prdata;
     err = (pslverr === 1'b1);
     @(negedge pclk);
@@ -1075,40 +1080,56 @@ module dsk_tb;
     wait_cells(10);
     base = model.next_seq + 8;
 
-    // Single failed slices on plane 1, then on the others
-    flip(1, base + 0, 1, 2, 5);
-    flip(1, base + 4, 3, 0, 17);
-    flip(1, base + 8, 3, 0, 18);
-    flip(1, base + 12, 0, 2, 19);
-    flip(1, base + 16, 2, 0, 19);
-    flip(1, base + 20, 1, 3, 19);
-    flip(1, base + 24, 3, 1, 18);
-    flip(3, base + 28, 2, 1, 9);
-    flip(0, base + 32, 0, 3, 14);
-    flip(2, base + 36, 3, 2, 16);
+    // Each kind of single failure on each plane, two slices apart. From the first
+    // tag-parity failure on, releases may fall one edge late until an idle gap.
+    latency_expect(base + 2 * 2 * PLANES, 13, 14);
+    for (int kind = 0; kind < 7; kind++)
+      for (int p = 0; p < PLANES; p++) begin
+        seq = base + 2 * (kind * PLANES + p);
+        case (kind)
+          0: flip(p, seq, 1, p, 5 + p);
+          1: flip(p, seq, 3, 3 - p, 16 + p % 2);
+          2: flip(p, seq, 3, 0, 18);
+          3: flip(p, seq, 0, 1 + p % 3, 19);
+          4: flip(p, seq, 2, p, 19);
+          5: flip(p, seq, 1 + p % 3, 3 - p, 19);
+          default: flip(p, seq, 3, 1, 18);
+        endcase
+      end
+    base += 2 * 7 * PLANES;
+
+    // Marker errors one good slice apart keep the lock, tag parity fails twice in a row
+    for (int p = 0; p < PLANES; p++) begin
+      flip(p, base + 6 * p, 2, 2, 19);
+      flip(p, base + 6 * p + 2, 0, 3, 19);
+      flip(p, base + 6 * p + 4, 1, 2, 18);
+      flip(p, base + 6 * p + 5, 0, 1, 18);
+    end
+    base += 6 * PLANES + 2;
 
     // Two or three failed slices in one cell
-    flip(0, base + 40, 2, 1, 3);
-    flip(2, base + 40, 3, 1, 19);
-    flip(1, base + 44, 3, 1, 18);
-    flip(3, base + 44, 0, 0, 0);
-    flip(0, base + 48, 1, 0, 7);
-    flip(1, base + 48, 2, 3, 12);
-    flip(2, base + 48, 3, 2, 17);
-    wait_output(base + 52);
+    flip(0, base + 0, 2, 1, 3);
+    flip(2, base + 0, 3, 1, 19);
+    flip(1, base + 4, 3, 1, 18);
+    flip(3, base + 4, 0, 0, 0);
+    flip(0, base + 8, 1, 0, 7);
+    flip(1, base + 8, 2, 3, 12);
+    flip(2, base + 8, 3, 2, 17);
+    wait_output(base + 12);
 
     // Stray marker on an idle word of lane 2
     push_idle(0, 8, 4, 2);
     for (int p = 1; p < PLANES; p++)
       push_idle(p, 8);
+    latency_expect(model.next_seq, 13, 13);
     wait_cells(6);
 
     // Single tag-channel flips, each followed by an idle gap
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 14; i++) begin
       int index;
       int lane;
       seq = model.next_seq + 2;
-      case (i)
+      case (i % 7)
         0: begin if (seq[0]) seq++; index = 0; lane = 0; end
         1: begin if (!seq[0]) seq++; index = 0; lane = 0; end
         2: begin index = 2; lane = 3; end
@@ -1117,7 +1138,7 @@ module dsk_tb;
         5: begin index = 3; lane = 2; end
         default: begin index = 3; lane = 3; end
       endcase
-      flip(2, seq, index, lane, 18);
+      flip(i % PLANES, seq, index, lane, 18);
       latency_expect(seq, 13, (index < 3 || lane == 0) ? 14 : 13);
       wait_generated(seq);
       idle_all(4);
@@ -1219,7 +1240,37 @@ module dsk_tb;
       traffic_on = 1'b1;
       wait_cells(4);
     end
+
+    // Accesses while the core is held in reset are refused at once
+    begin
+      logic [31:0] data;
+      bit          err;
+      reg_write(REG_IRQMASK, 32'h0C0C);
+      core_reset_assert();
+      pclk_cycles(6);
+      apb_access(1'b0, REG_ID, 32'h0, 1'b0, data, err);
+      if (!err || rst_n !== 1'b0)
+        fail("a read while the core is in reset was not refused at once");
+      apb_access(1'b1, REG_IRQMASK, 32'h3333, 1'b0, data, err);
+      if (!err || rst_n !== 1'b0)
+        fail("a write while the core is in reset was not refused at once");
+      irq_mask_shadow = '0;
+      core_reset_release();
+      wait_cells(16);
+      reg_expect(REG_IRQMASK, 32'h0, "IRQ_MASK after writes refused in the core reset");
+    end
+
+    // In test mode the core and partitions take their reset straight from the pin
+    test_mode = 1'b1;
+    reg_write(REG_IRQMASK, 32'h0F0F);
+    core_reset_assert();
+    clk_cycles(2);
+    core_reset_release();
+    wait_cells(16);
+    reg_expect(REG_IRQMASK, 32'h0, "IRQ_MASK after a core reset in test mode");
     quiesce();
+    check_registers(8'h0F);
+    test_mode = 1'b0;
   endtask
 
   // APB reset alone in mid-traffic, and during a register write
@@ -1292,6 +1343,29 @@ module dsk_tb;
       mask_now = 32'h0200 + 32'(delay);
       reg_expect(REG_IRQMASK, mask_now, "IRQ_MASK written after an APB reset in a write");
     end
+
+    // An access during the APB reset waits until the bridge is out of reset, in both modes
+    for (int mode = 0; mode < 2; mode++) begin
+      realtime release_time;
+      test_mode = mode[0];
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+      release_time = 0;
+      fork
+        apb_access(1'b0, REG_IRQMASK, 32'h0, 1'b1, data, err);
+        begin
+          repeat (6) @(negedge pclk);
+          release_time = $realtime;
+          presetn = 1'b1;
+        end
+      join
+      if (err || data !== mask_now)
+        fail($sformatf("access held over an APB reset reads %08h with pslverr %0d", data, err));
+      if (release_time == 0 || apb_ready_time < release_time)
+        fail($sformatf("access completed during the APB reset (test_mode %0d)", mode));
+    end
+    test_mode = 1'b0;
 
     quiesce();
     check_registers(8'h0F);
@@ -1517,6 +1591,39 @@ module dsk_tb;
     check_registers(8'h0F);
     if (model.skipped != 0 || model.rebuilt_max != 0)
       fail("planes locking at different times cost skipped or rebuilt cells");
+
+    // A failed measurement between good slices restarts the count of good slices. Plane 2
+    // then locks last, and the first cell follows the first slice it stores.
+    traffic_on = 1'b1;
+    wait_cells(8);
+    core_reset_assert();
+    clk_cycles(6);
+    core_reset_release();
+    begin
+      longint release_cycle;
+      longint first;
+      longint at;
+      release_cycle = cyc;
+      @(posedge clk);
+      first = sent_seq[2];
+      at = sent_cycle[2];
+      while (at < release_cycle + 5) begin
+        first++;
+        at += 4;
+      end
+      flip(2, first - 2, 0, 2, 19);
+      flip(2, first - 1, 0, 2, 19);
+      flip(2, first + 1, 0, 2, 19);
+      while (sent_seq[2] < first + 1)
+        @(posedge clk);
+      model.alarm_expect[2] = 1'b0;
+      wait_cells(12);
+      if (model.first_seq != first + 5)
+        fail($sformatf("first cell after the lock of plane 2 is tag %03h, expected %03h",
+                       tag_of(model.first_seq), tag_of(first + 5)));
+    end
+    quiesce();
+    check_registers(8'h0F);
   endtask
 
   // Plane losing lock between a hit and its read
@@ -1529,39 +1636,46 @@ module dsk_tb;
     latency_expect(0, 13, 13);
     for (int round = 0; round < 10; round++) begin
       int          lead;
+      int          plane;
+      logic [7:0]  live_pending;
       longint      bad;
       logic [31:0] rebuilt_now;
       longint      stalled;
       longint      late;
       longint      on_time;
-      record_seq.delete();
-      record_latency.delete();
-      record_on = 1'b1;
 
-      // Plane 1 a few cycles early, so that the loss of lock sweeps across a read
+      // One data plane a few cycles early, so that the loss of lock sweeps across a read
       lead = (round < 5) ? round + 2 : round;
+      plane = round % 3;
+      live_pending = 8'h0F ^ (8'h11 << plane);
       for (int p = 0; p < PLANES; p++)
-        if (p != 1)
+        if (p != plane)
           push_idle(p, lead);
       latency_expect(model.next_seq, 13, 13);
       traffic_on = 1'b1;
       wait_cells(10);
 
+      // Rebuilt cells counted from here, once the last rejoin has settled
+      reg_read(REG_REBUILT, rebuilt_before);
+      record_seq.delete();
+      record_latency.delete();
+      record_on = 1'b1;
+
       // Two slices in a row with marker errors, the second found at word 0 or word 3
       bad = model.next_seq + 2;
       if (round < 5) begin
-        flip(1, bad, 2, 2, 19);
-        flip(1, bad + 1, 0, 2, 19);
+        flip(plane, bad, 2, 2, 19);
+        flip(plane, bad + 1, 0, 2, 19);
       end else begin
-        flip(1, bad, 0, 3, 19);
-        flip(1, bad + 1, 3, 3, 19);
+        flip(plane, bad, 0, 3, 19);
+        flip(plane, bad + 1, 3, 3, 19);
       end
-      model.set_mode(1, bad - 4, MODE_UNSURE);
+      model.set_mode(plane, bad - 4, MODE_UNSURE);
       latency_expect(bad - 4, -1, -1);
-      model.note_exclusion(1);
+      model.note_exclusion(plane);
       wait_output(bad + 12);
       quiesce();
-      check_registers(8'h0D);
+      check_registers(8'h0F & ~(8'h01 << plane));
 
       // Cells rebuilt before the stall that were neither bad nor excluded: a hit lost before its read
       record_on = 1'b0;
@@ -1579,17 +1693,13 @@ module dsk_tb;
         fail($sformatf("round %0d: %0d cells rebuilt, not explained by the stall at tag %03h", round,
                        rebuilt_now - rebuilt_before, tag_of(stalled)));
       caught += int'(on_time);
-      rebuilt_before = rebuilt_now;
 
       // Rejoin, pending until the source sends again
       reg_write(REG_LIVE, 32'h0F);
-      reg_expect(REG_LIVE, 32'h2D, "LIVE with plane 1 waiting to rejoin");
-      model.set_mode(1, model.next_seq, MODE_UNSURE);
-      model.set_mode(1, model.next_seq + 2, MODE_LIVE);
+      reg_expect(REG_LIVE, 32'(live_pending), "LIVE with the plane waiting to rejoin");
+      model.set_mode(plane, model.next_seq, MODE_UNSURE);
+      model.set_mode(plane, model.next_seq + 2, MODE_LIVE);
     end
-    for (int p = 0; p < PLANES; p++)
-      if (p != 1)
-        push_idle(p, 8);
     traffic_on = 1'b1;
     wait_cells(10);
     reg_expect(REG_LIVE, 32'h0F, "LIVE after the last rejoin");
