@@ -455,5 +455,69 @@ The derivation is completed from the placed top.
 10 Protocol Model Check
 =======================
 
-The rules of sections 2.4 to 2.7 were model-checked before the RTL of the descriptor table and
-the alignment controller was written. The results are completed from the model runs.
+10.1 Models
+-----------
+
+The rules of sections 2.4 to 2.7 were model-checked with two Murphi models before the RTL of the
+descriptor table and the alignment controller was written. ``make model`` runs both with rumur,
+outside CI. They are kept at the smallest sizes at which requests collide, listed below.
+
+==================  =======================================  ============================================
+Model               Scope                                    Scaled sizes
+==================  =======================================  ============================================
+``dsk_messages``    four planes and the controller, in       ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags
+                    slice steps: arrival, lookup, hit,       modulo 16, two faults a run
+                    release, flush, exclusion, rejoin,
+                    resync, stop, lost tag, parity
+                    replacement, loss of lock
+``dsk_pipeline``    one partition's table, lookup, read      ENTRIES 4, LEAD_LEVEL 2, WINDOW 1, one
+                    control and the controller's release     abstract peer plane, one fault a run
+                    loop, cycle by cycle
+==================  =======================================  ============================================
+
+Both check ownership (no slot is written while a descriptor holds it or a good read of it is in
+progress, and no SRAM address is read and written in one cycle), data (a read without ``rd_err``
+returns the released cell), order (cells leave in tag order, each at most once, with skips only
+at an acquisition) and deadlock (once faults stop and traffic runs at full rate, a release comes
+within ten slices and a rejoin completes within ten slices). The pipeline model also checks the
+release spacing and that a plane lagging by at most the window is never excluded.
+
+10.2 Findings
+-------------
+
+The rules as first written failed in the cases below. Each fix is part of sections 2.4 to 2.7,
+and each case is a directed bench case.
+
+===  ================================================================  ====================================
+No.  Counterexample                                                    Fix
+===  ================================================================  ====================================
+M1   After reset with the source idle, a plane beyond the window       majority rule in the acquisition
+     reached ``lead`` while the aligned planes had no head, and the    (rule 2c)
+     aligned planes were excluded.
+M2   A rejoin checked only at decision edges never got a cycle at     rejoin checked in every aligned
+     full rate, and a plane trailing by one cycle was always pruned    cycle, beside the release
+     before the next decision edge.
+M3   A plane made live when no plane was live brought in a table       second flush on that edge
+     that filled while nothing pruned it, and its backlog never
+     drained.
+M4   A plane early by more than the window, rejoined, joined with a    join only while ``lead`` is low; a
+     full table, and at ENTRIES = SLOTS each release read its oldest   read is good only if its entry is
+     slot in the cycles in which the next slice rewrote it.            not evicted on the same edge
+M5   A read that was not good after a tag-parity replacement used a    port B is enabled only for a good
+     stale address, which could be the slot being written.             read
+===  ================================================================  ====================================
+
+Writing the models settled the points below, which the RTL follows. A descriptor write wins
+over a free of the same entry on one edge. The in-place reacquisition of rule 3c needs at least
+one live plane. A write of 0 to the live bit of a rejoining plane cancels the rejoin.
+
+10.3 Limits
+-----------
+
+The message model leaves out cycle timing, the lane aligner and its lock sequence (a loss of
+lock is a flush), the merge and the cell data, the registers and APB, and byte parity and
+marker errors except through the error flag. Its tags wrap at 16, so the order check lapses after
+six steps without a release, and progress is required only with at most one fault. With two
+faults the controller can be left with only stopped planes live, and it then waits for software.
+The pipeline model leaves out rejoin, resync, register writes, loss of lock, lane skew within a
+plane and more than two planes, and runs one fault in ``make model``.
