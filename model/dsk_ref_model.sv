@@ -20,8 +20,7 @@ package dsk_ref_model_pkg;
   // Slice as it left the source
   typedef enum int {
     SENT_CLEAN,
-    SENT_FAILED,
-    SENT_UNSURE
+    SENT_FAILED
   } sent_e;
 
   // Slice as the merge must see it
@@ -108,7 +107,6 @@ package dsk_ref_model_pkg;
     longint       skipped;
     longint       exclusions;
     logic [13:0]  alarm_expect;
-    logic [13:0]  alarm_care;
 
     function new(longint seed, longint first_seq);
       state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
@@ -137,7 +135,6 @@ package dsk_ref_model_pkg;
       skipped = 0;
       exclusions = 0;
       alarm_expect = '0;
-      alarm_care = '1;
       for (int p = 0; p < PLANES; p++)
         steps[p].delete();
       epoch_cycle = cycle;
@@ -210,7 +207,7 @@ package dsk_ref_model_pkg;
         return PLANE_FAILED;
       if (start[key] < epoch_cycle || sent[key] == SENT_FAILED)
         return PLANE_FAILED;
-      if (mode == MODE_UNSURE || sent[key] == SENT_UNSURE)
+      if (mode == MODE_UNSURE)
         return PLANE_UNSURE;
       return PLANE_GOOD;
     endfunction

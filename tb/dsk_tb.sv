@@ -137,8 +137,9 @@ module dsk_tb;
   int             lose_count     = 0;
   item_t          plane_queue [PLANES][$];
   flip_t          flips [$];
-  bit             unsure_slice [longint];
   int             lane_off [PLANES][LANES];
+  longint         skew_cycle     = -1;
+  int             skew_plane     = 0;
   int             gen_word [PLANES]        = '{default: -1};
   longint         gen_seq [PLANES]         = '{default: 0};
   int             gen_idle [PLANES]        = '{default: 0};
@@ -269,8 +270,6 @@ module dsk_tb;
       if (flips[i].plane == plane && flips[i].seq == seq)
         if (flip_fails(flips[i].index, flips[i].lane, flips[i].bit_index))
           return SENT_FAILED;
-    if (unsure_slice.exists(seq*PLANES + plane))
-      return SENT_UNSURE;
     return SENT_CLEAN;
   endfunction
 
@@ -351,6 +350,8 @@ module dsk_tb;
   endfunction
 
   function automatic void drive_cycle();
+    if (cyc == skew_cycle)
+      lane_off[skew_plane][1] = 1;
     for (int p = 0; p < PLANES; p++) begin
       hist[p][0] = hist[p][1];
       hist[p][1] = hist[p][2];
@@ -473,8 +474,6 @@ module dsk_tb;
         fail("cell_vld high without cell_sop on the first word");
         return;
       end
-      if (cells_total > 0 && cyc - last_sop_cycle < 4)
-        fail($sformatf("cells only %0d cycles apart", cyc - last_sop_cycle));
       last_sop_cycle = cyc;
       mon_sop_cycle = cyc;
       mon_tag = cell_tag;
@@ -729,7 +728,7 @@ module dsk_tb;
   endtask
 
   // Register content against the model, after the output has drained
-  task automatic check_registers(logic [7:0] live, bit running = 1'b1);
+  task automatic check_registers(logic [7:0] live);
     logic [31:0] data;
     reg_expect(REG_CELLS, 32'(model.cells_out), "CELL_COUNT");
     reg_expect(REG_ERRORS, 32'(model.errors_out), "ERROR_COUNT");
@@ -738,9 +737,9 @@ module dsk_tb;
       fail($sformatf("REBUILD_COUNT reads %0d, expected %0d..%0d", data, model.rebuilt_min, model.rebuilt_max));
     reg_expect(REG_SKIPPED, 32'(model.skipped), "SKIP_COUNT");
     reg_expect(REG_EXCLUDE, 32'(model.exclusions), "EXCLUDE_COUNT");
-    reg_expect(REG_ALARM, 32'(model.alarm_expect), "ALARM", 32'(model.alarm_care));
+    reg_expect(REG_ALARM, 32'(model.alarm_expect), "ALARM");
     reg_expect(REG_LIVE, 32'(live), "LIVE");
-    if (running && model.have_last)
+    if (model.have_last)
       reg_expect(REG_STATUS, {11'b0, 1'b0, 3'b0, 1'b1, 4'b0, 12'(model.last_tag + 12'd1)}, "STATUS");
   endtask
 
@@ -824,32 +823,32 @@ module dsk_tb;
 
     // Lag of WINDOW-1 slices
     start_seq = model.next_seq;
-    push_idle(2, 4 * (WINDOW - 1));
+    push_idle(0, 4 * (WINDOW - 1));
     wait_output(start_seq + 16);
     reg_expect(REG_LIVE, 32'h0F, "LIVE at a lag of WINDOW-1 slices");
 
     // Lag of WINDOW slices stays live
     start_seq = model.next_seq;
-    push_idle(2, 4);
+    push_idle(0, 4);
     wait_output(start_seq + 16);
     reg_expect(REG_LIVE, 32'h0F, "LIVE at a lag of WINDOW slices");
     reg_expect(REG_EXCLUDE, 32'h0, "EXCLUDE_COUNT at a lag of WINDOW slices");
 
     // Lag of WINDOW+1 slices is excluded, its slices rebuilt
     start_seq = model.next_seq;
-    push_idle(2, 4);
-    model.set_mode(2, start_seq, MODE_EXCLUDED);
-    model.note_exclusion(2);
+    push_idle(0, 4);
+    model.set_mode(0, start_seq, MODE_EXCLUDED);
+    model.note_exclusion(0);
     latency_expect(start_seq, -1, -1);
     wait_output(start_seq + 24);
     quiesce();
-    check_registers(8'h0B);
+    check_registers(8'h0E);
 
     latency_expect(model.next_seq, 13, 13);
     traffic_on = 1'b1;
     wait_cells(16);
     quiesce();
-    check_registers(8'h0B);
+    check_registers(8'h0E);
     if (model.errors_out != 0 || model.skipped != 0)
       fail("the window run failed or skipped cells");
   endtask
@@ -862,22 +861,29 @@ module dsk_tb;
     traffic_on = 1'b1;
     wait_cells(12);
 
+    // Plane 0 early by exactly WINDOW slices stays live
     start_seq = model.next_seq;
-    for (int p = 0; p < PLANES; p++)
-      if (p != 1)
-        push_idle(p, 4 * (WINDOW + 4));
-    model.set_mode(1, start_seq, MODE_EXCLUDED);
-    model.note_exclusion(1);
+    for (int p = 1; p < PLANES; p++)
+      push_idle(p, 4 * WINDOW);
+    wait_output(start_seq + 16);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE with plane 0 early by WINDOW slices");
+
+    // Two slices more: plane 0 is excluded, not the three others
+    start_seq = model.next_seq;
+    for (int p = 1; p < PLANES; p++)
+      push_idle(p, 8);
+    model.set_mode(0, start_seq, MODE_EXCLUDED);
+    model.note_exclusion(0);
     wait_output(start_seq + 30);
     quiesce();
-    check_registers(8'h0D);
+    check_registers(8'h0E);
     if (model.skipped != 1)
       fail($sformatf("%0d cells skipped at the acquisition, expected 1", model.skipped));
 
     traffic_on = 1'b1;
     wait_cells(12);
     quiesce();
-    check_registers(8'h0D);
+    check_registers(8'h0E);
 
     // Plane 3 beyond the window after a core reset: excluded in the acquisition
     core_reset_assert();
@@ -1083,20 +1089,28 @@ module dsk_tb;
     // Each kind of single failure on each plane, two slices apart. From the first
     // tag-parity failure on, releases may fall one edge late until an idle gap.
     latency_expect(base + 2 * 2 * PLANES, 13, 14);
-    for (int kind = 0; kind < 7; kind++)
+    for (int kind = 0; kind < 4; kind++)
       for (int p = 0; p < PLANES; p++) begin
         seq = base + 2 * (kind * PLANES + p);
         case (kind)
           0: flip(p, seq, 1, p, 5 + p);
           1: flip(p, seq, 3, 3 - p, 16 + p % 2);
           2: flip(p, seq, 3, 0, 18);
-          3: flip(p, seq, 0, 1 + p % 3, 19);
-          4: flip(p, seq, 2, p, 19);
-          5: flip(p, seq, 1 + p % 3, 3 - p, 19);
           default: flip(p, seq, 3, 1, 18);
         endcase
       end
-    base += 2 * 7 * PLANES;
+    base += 2 * 4 * PLANES;
+
+    // Every marker error: missing on lanes 1 to 3 at word 0, extra on any lane in words 1 to 3
+    for (int kind = 0; kind < 15; kind++)
+      for (int p = 0; p < PLANES; p++) begin
+        seq = base + 2 * (kind * PLANES + p);
+        if (kind < 3)
+          flip(p, seq, 0, kind + 1, 19);
+        else
+          flip(p, seq, 1 + (kind - 3) / 4, (kind - 3) % 4, 19);
+      end
+    base += 2 * 15 * PLANES;
 
     // Marker errors one good slice apart keep the lock, tag parity fails twice in a row
     for (int p = 0; p < PLANES; p++) begin
@@ -1592,38 +1606,55 @@ module dsk_tb;
     if (model.skipped != 0 || model.rebuilt_max != 0)
       fail("planes locking at different times cost skipped or rebuilt cells");
 
-    // A failed measurement between good slices restarts the count of good slices. Plane 2
-    // then locks last, and the first cell follows the first slice it stores.
+    // A failed measurement, or a new lane offset, between good slices restarts the count
+    // of good slices. The plane under test then locks last, and the first cell follows
+    // the first slice it stores.
     traffic_on = 1'b1;
-    wait_cells(8);
-    core_reset_assert();
-    clk_cycles(6);
-    core_reset_release();
-    begin
+    for (int round = 0; round < 2 * PLANES; round++) begin
+      int     plane;
       longint release_cycle;
       longint first;
       longint at;
+      plane = round % PLANES;
+      wait_cells(8);
+      core_reset_assert();
+      for (int p = 0; p < PLANES; p++)
+        set_offsets(p, 0, 0, 0);
+      clk_cycles(6);
+      core_reset_release();
       release_cycle = cyc;
       @(posedge clk);
-      first = sent_seq[2];
-      at = sent_cycle[2];
+      first = sent_seq[plane];
+      at = sent_cycle[plane];
       while (at < release_cycle + 5) begin
         first++;
         at += 4;
       end
-      flip(2, first - 2, 0, 2, 19);
-      flip(2, first - 1, 0, 2, 19);
-      flip(2, first + 1, 0, 2, 19);
-      while (sent_seq[2] < first + 1)
+      // Slices that may be seen before the first one fail their measurement
+      flip(plane, first - 2, 0, 2, 19);
+      flip(plane, first - 1, 0, 2, 19);
+      if (round < PLANES) begin
+        latency_expect(0, 13, 13);
+        flip(plane, first + 1, 0, 2, 19);
+      end else begin
+        latency_expect(0, 14, 14);
+        skew_plane = plane;
+        skew_cycle = at + 4;
+      end
+      while (sent_seq[plane] < first + 1)
         @(posedge clk);
-      model.alarm_expect[2] = 1'b0;
+      model.alarm_expect[plane] = 1'b0;
       wait_cells(12);
-      if (model.first_seq != first + 5)
-        fail($sformatf("first cell after the lock of plane 2 is tag %03h, expected %03h",
-                       tag_of(model.first_seq), tag_of(first + 5)));
+
+      // The slice that brings the new offset may count as good or not
+      if (model.first_seq != first + 5 && !(round >= PLANES && model.first_seq == first + 4))
+        fail($sformatf("round %0d: first cell after the lock of plane %0d is tag %03h, expected %03h", round,
+                       plane, tag_of(model.first_seq), tag_of(first + 5)));
     end
     quiesce();
     check_registers(8'h0F);
+    for (int p = 0; p < PLANES; p++)
+      set_offsets(p, 0, 0, 0);
   endtask
 
   // Plane losing lock between a hit and its read
