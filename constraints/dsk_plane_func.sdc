@@ -48,14 +48,18 @@ set_input_delay  {*}$core -min 0.00 [get_ports rx_lane*]
 # Lookup and read request from the alignment controller
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$core -max 2.50 [get_ports {lkp_tag[*] lkp_vld flush rd_req}]
+set_input_delay  {*}$core -max 3.60 [get_ports {lkp_tag[*] lkp_vld flush rd_req}]
 set_input_delay  {*}$core -min 0.00 [get_ports {lkp_tag[*] lkp_vld flush rd_req}]
 
 # ------------------------------------------------------------------------------
 # Lookup result to the alignment controller
 # ------------------------------------------------------------------------------
 
-set_output_delay {*}$core -max 4.50 [get_ports {lkp_hit head_tag[*] head_vld lead}]
+# The controller takes these without an input register and decides the
+# release and the next expected tag in the same cycle, so the partition keeps
+# only its clock-to-output and the run to its north pins.
+
+set_output_delay {*}$core -max 5.95 [get_ports {lkp_hit head_tag[*] head_vld lead}]
 set_output_delay {*}$core -min 0.00 [get_ports {lkp_hit head_tag[*] head_vld lead}]
 
 # ------------------------------------------------------------------------------
@@ -76,7 +80,7 @@ set_output_delay {*}$core -min 0.00 [get_ports {alarm drop}]
 # Test
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$core -max 3.60 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core -max 4.10 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$core -min 0.00 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core -max 3.60 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 4.40 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.00 [get_ports {scan_out[*]}]
