@@ -49,8 +49,8 @@ export POST_SYNTH_TCL = $(BLOCK_DIR)/setup.tcl
 # ------------------------------------------------------------------------------
 
 export TARGET_UTILIZATION     = 54
-export DIE_AREA               = 0 0 790.08 982.80
-export CORE_AREA              = 2.88 3.78 787.20 979.02
+export DIE_AREA               = 0 0 790.08 1073.52
+export CORE_AREA              = 2.88 3.78 787.20 1069.74
 export REMOVE_ABC_BUFFERS     = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 export MAKE_TRACKS            = $(DSK_FLOW)/tcl/tracks.tcl

@@ -195,11 +195,22 @@ proc pin_centre {inst pin} {
 }
 
 # A region that holds the instances whose names match, while other cells may
-# share it
+# share it. Its edges are moved inwards onto the site and row grid, so that
+# no legal cell straddles them.
 proc unit_region {name box patterns} {
   set block [ord::get_db_block]
+  set row   [lindex [$block getRows] 0]
+  set site  [$row getSite]
+  set core  [$block getCoreArea]
+  set sx    [$site getWidth]
+  set sy    [$site getHeight]
+  lassign [lmap value $box { to_dbu $value }] x1 y1 x2 y2
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $sx - 1) / $sx) * $sx}]
+  set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $sy - 1) / $sy) * $sy}]
+  set x2 [expr {[$core xMin] + (($x2 - [$core xMin]) / $sx) * $sx}]
+  set y2 [expr {[$core yMin] + (($y2 - [$core yMin]) / $sy) * $sy}]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box { to_dbu $value }]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set count 0
@@ -245,4 +256,41 @@ proc trim_rows {x1 y1 x2 y2} {
     incr trimmed
   }
   utl::info FLW 917 "Trimmed $trimmed rows around ($x1 $y1) ($x2 $y2)"
+}
+
+# Place the instances whose names match side by side in the row nearest to
+# (x, y), fixed, so that no placer moves them away from a pin
+proc place_beside_pin {patterns x y} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[to_dbu $x] < [$box xMin] || [to_dbu $x] > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - [to_dbu $y])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { utl::error FLW 918 "No row near ($x, $y)" }
+
+  set box     [$best getBBox]
+  set spacing [$best getSpacing]
+  set left    [expr {[$box xMin] + (([to_dbu $x] - [$box xMin]) / $spacing) * $spacing}]
+  set count   0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match} continue
+    $inst setOrient [$best getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+    incr count
+  }
+  if {!$count} { utl::error FLW 919 "No instance matches $patterns" }
+  utl::info FLW 922 [format "%d instances of %s fixed beside (%.1f, %.1f)" $count [lindex $patterns 0] $x $y]
 }

@@ -5,9 +5,11 @@
 
 # Before the clock tree the stock flow repairs only slew, capacitance and
 # fanout. Setup is repaired here, so that the placed timing is judged after
-# sizing, and the moved cells are legalized again.
+# sizing, and the moved cells are legalized again. The buffering moves are
+# left out: they strung sixteen single buffers onto a side input of the tag
+# lookup and then failed on that path.
 estimate_parasitics -placement
-repair_timing_helper -setup -setup_margin 0.10
+repair_timing_helper -setup -setup_margin 0.10 -sequence "unbuffer,sizeup,swap,clone,split"
 
 detailed_placement
 optimize_mirroring

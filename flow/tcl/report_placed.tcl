@@ -34,12 +34,29 @@ foreach {label value} [list \
   "Utilization (%)"        [format %.1f $utilization]] {
   puts $report [format "%-26s %s" $label $value]
 }
+
+# Worst setup slack through each port group, the budgets' own check
+puts $report ""
+puts $report [format "%-26s %s" "Port group" "Setup WNS, slow (ns)"]
+set groups {}
+foreach port [get_ports *] {
+  regsub {\[[0-9]+\]$} [get_full_name $port] {} stem
+  dict lappend groups $stem $port
+}
+foreach stem [lsort [dict keys $groups]] {
+  set direction [get_property [lindex [dict get $groups $stem] 0] direction]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set ends [find_timing_paths $option [dict get $groups $stem] -path_delay max -scenes slow -group_path_count 1]
+  if {![llength $ends]} continue
+  set worst [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+  puts $report [format "%-26s %.3f" $stem [sta::time_sta_ui $worst]]
+}
 close $report
 
 # Worst paths
-report_checks -scenes slow -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
-  -digits 3 >> $file
-report_checks -scenes fast -path_delay min -group_path_count 5 -digits 3 >> $file
+report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 3 >> $file
+report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $file
 check_setup -verbose -unconstrained_endpoints >> $file
 
 set summary [open $::env(REPORTS_DIR)/placed_summary.csv w]

@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+# config.mk
+# Top settings for the ORFS make flow
+# ------------------------------------------------------------------------------
+
+BLOCK_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(BLOCK_DIR)/../..)
+PLANE_VIEWS  ?= $(PROJECT_ROOT)/build/flow/dsk_plane/views
+
+export DSK_FLOW        = $(PROJECT_ROOT)/flow
+export DESIGN_NAME     = dsk_top
+export DESIGN_NICKNAME = dsk_top
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+# The partition is read from its timing view, so its own units are left out
+# of the top's sources and only the shared package and wrappers stay.
+TOP_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; \
+  top = json.load(open("$(PROJECT_ROOT)/designs/dsk_top.json"))["files"]; \
+  plane = json.load(open("$(PROJECT_ROOT)/designs/dsk_plane.json"))["files"]; \
+  shared = ["rtl/dsk_pkg.sv", "rtl/dsk_clkgate.sv"]; \
+  print(" ".join(f for f in top if f not in plane or f in shared))'))
+
+export VERILOG_FILES      = $(TOP_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
+export FLOW_SDC           = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Libraries, the partition by its placed abstract
+# ------------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS      = $(PLANE_VIEWS)/dsk_plane.lef
+export ADDITIONAL_SLOW_LIBS = $(PLANE_VIEWS)/dsk_plane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLANE_VIEWS)/dsk_plane_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(PLANE_VIEWS)/dsk_plane_typ.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS              = slow fast
+export LIB_FILES            = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export ABC_AREA               = 1
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_keep.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_SYNTH_TCL         = $(BLOCK_DIR)/setup.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 3340.32 1500.66
+export CORE_AREA           = 0 0 3340.32 1500.66
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(DSK_FLOW)/tcl/tracks.tcl
+export FASTROUTE_TCL       = $(DSK_FLOW)/tcl/routing_layers.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(BLOCK_DIR)/rows.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/chains.tcl
+export POST_DETAIL_PLACE_TCL  = $(DSK_FLOW)/tcl/repair_placed.tcl

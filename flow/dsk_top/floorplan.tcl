@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Top partitions, keep-out, unit regions and pins
+# ------------------------------------------------------------------------------
+
+source $::env(DSK_FLOW)/tcl/common.tcl
+
+set block [ord::get_db_block]
+lassign [die_box] die_left die_bottom die_right die_top
+
+# ------------------------------------------------------------------------------
+# Partitions in one row, plane 0 raised over the keep-out
+# ------------------------------------------------------------------------------
+
+# Lower-left corners on the Metal2 track grid (0.48 um), so that every
+# partition pin lands on a top track
+set corners {
+  u_plane0 {  30.24 330.12 }
+  u_plane1 { 860.16  30.24 }
+  u_plane2 {1690.08  30.24 }
+  u_plane3 {2520.00  30.24 }
+}
+set planes [lsort [instances_of_master dsk_plane]]
+if {$planes ne [dict keys $corners]} {
+  utl::error FLW 930 "Expected partitions [dict keys $corners], found $planes"
+}
+dict for {name corner} $corners {
+  place_sram $name {*}$corner R0
+}
+
+# ------------------------------------------------------------------------------
+# Keep-out of the SerDes PLL
+# ------------------------------------------------------------------------------
+
+# No cells, and no wiring below TopMetal2, over the south-west 300 x 300 um
+set keepout [list $die_left $die_bottom [expr {$die_left + 300.0}] [expr {$die_bottom + 300.0}]]
+create_blockage -region $keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    {*}[lmap value $keepout { to_dbu $value }]
+}
+
+# ------------------------------------------------------------------------------
+# Unit regions in the strip above planes 1 to 3
+# ------------------------------------------------------------------------------
+
+lassign [box_of_instance u_plane1] plane1_left plane1_bottom plane1_right strip_bottom
+set strip_bottom [expr {$strip_bottom + 20.0}]
+
+# Merge and controller under the cell output pins, at the centroid of the
+# four partitions' north pin windows (marked by their clock pins)
+set windows [lmap name $planes { lindex [pin_centre [$block findInst $name] clk] 0 }]
+set merge_centre [expr {([join $windows +]) / [llength $windows]}]
+unit_region merge [list [expr {$merge_centre - 300.0}] $strip_bottom [expr {$merge_centre + 300.0}] [expr {$die_top - 10.0}]] \
+  {u_merge.* u_ctrl.*}
+
+# Registers and bridge at the east end, beside the APB pins
+unit_region registers [list [expr {$die_right - 420.0}] $strip_bottom [expr {$die_right - 10.0}] [expr {$die_top - 10.0}]] \
+  {u_regs.* u_apb.* u_rst_apb.*}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Lanes straight below each partition's lane pins, so that they run north
+# without a turn
+foreach name $planes {
+  set index [string index $name end]
+  set inst [$block findInst $name]
+  foreach lane {0 1 2 3} {
+    foreach port [ports_in_order rx${index}_lane$lane] {
+      set inner "rx_lane$lane\[[bit_of $port]\]"
+      lassign [pin_centre $inst $inner] x y layer
+      place_pin -pin_name $port -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
+    }
+  }
+}
+
+# Cell output above the merge
+set cell_pins [ports_in_order {cell_data cell_par cell_tag cell_vld cell_sop cell_err}]
+set cell_pitch 1.92
+place_edge_pins $cell_pins north [expr {$merge_centre - ([llength $cell_pins] - 1) * $cell_pitch / 2}] $cell_pitch {Metal2 Metal4}
+
+# Core clock and reset at the centre of the north edge
+set centre [expr {($die_left + $die_right) / 2}]
+place_edge_pins {clk rst_n} north [expr {$centre - 0.96}] 1.92 {Metal4}
+
+# APB, interrupt and test on the east edge, north of the planes
+set east_pins [ports_in_order {
+  pclk presetn paddr psel penable pwrite pwdata prdata pready pslverr irq
+  test_mode scan_en scan_in scan_out
+}]
+set east_pitch 2.52
+place_side_pins $east_pins east [expr {$strip_bottom + 40.0}] $east_pitch {Metal3 Metal5}
+
+check_all_pins_placed

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# flow.mk
+# Physical design targets for the partition and the top
+# ------------------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
+FLOW_THREADS ?= 8
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+
+PLANE_WORK    = $(FLOW_BUILD)/dsk_plane
+PLANE_RESULTS = $(PLANE_WORK)/results/ihp-sg13g2/dsk_plane/base
+PLANE_REPORTS = $(PLANE_WORK)/reports/ihp-sg13g2/dsk_plane/base
+PLANE_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_plane/config.mk WORK_HOME=$(PLANE_WORK)
+
+CI_WORK    = $(FLOW_BUILD)/ci
+CI_RESULTS = $(CI_WORK)/results/ihp-sg13g2/dsk_plane/base
+CI_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_plane/config.mk WORK_HOME=$(CI_WORK)
+
+TOP_WORK    = $(FLOW_BUILD)/dsk_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dsk_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/dsk_top/base
+TOP_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_top/config.mk WORK_HOME=$(TOP_WORK) \
+              PLANE_VIEWS=$(PLANE_VIEWS)
+
+# Abstract of the placed partition, one corner in each session
+PLANE_VIEWS = $(FLOW_BUILD)/dsk_plane/views
+
+# ORFS tracks the RTL but not these scripts, so a stage whose scripts changed
+# is removed before make runs, and everything after it is rebuilt.
+define redo_if_changed
+	@for input in $(2); do \
+	  if [ -e $(1) ] && [ $$input -nt $(1) ]; then \
+	    echo "$$input changed, $(notdir $(1)) is rebuilt"; rm -f $(1); break; \
+	  fi; \
+	done
+endef
+
+PLANE_SYNTH_INPUTS = $(FLOW_DIR)/dsk_plane/config.mk $(FLOW_DIR)/dsk_plane/setup.tcl $(FLOW_DIR)/tcl/scan.tcl \
+                     $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_plane_func.sdc
+PLANE_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_plane/floorplan.tcl $(FLOW_DIR)/dsk_plane/rows.tcl \
+                         $(FLOW_DIR)/dsk_plane/pdn.tcl $(FLOW_DIR)/tcl/tracks.tcl $(FLOW_DIR)/tcl/routing_layers.tcl
+PLANE_PLACE_INPUTS = $(FLOW_DIR)/dsk_plane/chains.tcl
+PLANE_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
+
+TOP_SYNTH_INPUTS = $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
+                   $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
+TOP_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_top/floorplan.tcl $(FLOW_DIR)/dsk_top/rows.tcl \
+                       $(FLOW_DIR)/dsk_top/pdn.tcl $(FLOW_DIR)/tcl/tracks.tcl $(FLOW_DIR)/tcl/routing_layers.tcl
+TOP_PLACE_INPUTS = $(FLOW_DIR)/dsk_top/chains.tcl
+TOP_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
+
+.PHONY: synth-plane place-plane plane-views ci-flow place-top fpcheck fpcheck-bad early
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+
+synth-plane:
+	$(call redo_if_changed,$(PLANE_RESULTS)/1_2_yosys.v,$(PLANE_SYNTH_INPUTS))
+	$(PLANE_ORFS) synth
+	$(PLANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_synth.tcl RUN_LOG_NAME_STEM=1_3_area
+
+place-plane: synth-plane
+	$(call redo_if_changed,$(PLANE_RESULTS)/2_1_floorplan.odb,$(PLANE_FLOORPLAN_INPUTS))
+	$(call redo_if_changed,$(PLANE_RESULTS)/3_3_place_gp.odb,$(PLANE_PLACE_INPUTS))
+	$(call redo_if_changed,$(PLANE_RESULTS)/3_5_place_dp.odb,$(PLANE_DETAIL_INPUTS))
+	$(PLANE_ORFS) place
+	$(PLANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_placed.tcl RUN_LOG_NAME_STEM=3_6_placed_timing
+
+# The views follow the placed partition; place-plane is run first where it
+# is missing, and on its own where the partition has changed
+plane-views: $(PLANE_VIEWS)/dsk_plane.lef
+
+$(PLANE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place-plane
+
+$(PLANE_VIEWS)/dsk_plane.lef: $(PLANE_RESULTS)/3_place.odb
+	mkdir -p $(PLANE_VIEWS)
+	for corner in slow fast typ; do \
+	  $(PLANE_ORFS) run CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(PLANE_VIEWS) \
+	    RUN_SCRIPT=$(FLOW_DIR)/tcl/write_views.tcl RUN_LOG_NAME_STEM=3_7_views_$$corner || exit 1; \
+	done
+
+# Partition through global placement, failing on the checks that CI holds
+ci-flow:
+	rm -rf $(CI_WORK)
+	$(CI_ORFS) 3_3_place_gp
+	$(CI_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+place-top: plane-views
+	$(call redo_if_changed,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_SYNTH_INPUTS))
+	$(call redo_if_changed,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
+	$(call redo_if_changed,$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_PLACE_INPUTS))
+	$(call redo_if_changed,$(TOP_RESULTS)/3_5_place_dp.odb,$(TOP_DETAIL_INPUTS))
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_placed.tcl RUN_LOG_NAME_STEM=3_6_placed_timing
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+fpcheck:
+	$(PROJECT_ROOT)/scripts/fpcheck plane $(PLANE_RESULTS)/3_place.odb
+	$(PROJECT_ROOT)/scripts/fpcheck top $(TOP_RESULTS)/3_place.odb
+
+# The bad case holds one north pin outside its window, and must be refused
+# for exactly that pin
+fpcheck-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PROJECT_ROOT)/scripts/fpcheck plane $(PROJECT_ROOT)/tests/cases/fpcheck_pin_outside_window.def pins \
+	    > $(FLOW_BUILD)/fpcheck_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/fpcheck_bad.log; echo "fpcheck accepted a pin outside its window"; exit 1; \
+	fi
+	@grep "FPCHECK FAIL lkp_hit .* outside the north window" $(FLOW_BUILD)/fpcheck_bad.log
+
+early:
+	signoff run signoff/dsk_plane.toml --early $(PLANE_RESULTS)/3_place.odb
+	signoff run signoff/dsk_top.toml --early $(TOP_RESULTS)/3_place.odb
