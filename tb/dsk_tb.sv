@@ -515,7 +515,7 @@ module dsk_tb;
   end
 
   // ===========================================================================
-  // Scenario helpers
+  // Scenario steps
   // ===========================================================================
 
   task automatic clk_cycles(int count);
@@ -868,22 +868,32 @@ module dsk_tb;
     wait_output(start_seq + 16);
     reg_expect(REG_LIVE, 32'h0F, "LIVE with plane 0 early by WINDOW slices");
 
-    // Two slices more: plane 0 is excluded, not the three others
+    // Seven slices more: plane 0 is excluded, not the three others, and its table fills
     start_seq = model.next_seq;
     for (int p = 1; p < PLANES; p++)
-      push_idle(p, 8);
+      push_idle(p, 4 * 7);
     model.set_mode(0, start_seq, MODE_EXCLUDED);
     model.note_exclusion(0);
+    model.alarm_expect[4] = 1'b1;
     wait_output(start_seq + 30);
-    quiesce();
-    check_registers(8'h0E);
     if (model.skipped != 1)
       fail($sformatf("%0d cells skipped at the acquisition, expected 1", model.skipped));
 
+    // A rejoin must wait while the plane is still beyond the window with a full table
+    reg_write(REG_LIVE, 32'h0F);
+    wait_cells(ENTRIES + 16);
+    reg_expect(REG_LIVE, 32'h1E, "LIVE with plane 0 rejoining while early beyond the window");
+
+    // Draining the backlog brings plane 0 back within the window, where it joins
+    model.set_mode(0, model.last_seq + 1, MODE_UNSURE);
+    quiesce();
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after plane 0 came back within the window");
+    model.set_mode(0, model.next_seq, MODE_LIVE);
+    check_registers(8'h0F);
     traffic_on = 1'b1;
     wait_cells(12);
     quiesce();
-    check_registers(8'h0E);
+    check_registers(8'h0F);
 
     // Plane 3 beyond the window after a core reset: excluded in the acquisition
     core_reset_assert();
@@ -968,25 +978,32 @@ module dsk_tb;
     traffic_on = 1'b1;
     wait_cells(8);
 
-    // Plane 2 excluded by a write, then rejoined one slice late
-    model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
-    latency_expect(model.last_seq + 1, -1, -1);
-    reg_write(REG_LIVE, 32'h0B);
-    model.set_mode(2, model.next_seq, MODE_EXCLUDED);
-    latency_expect(model.next_seq, 13, 13);
-    push_idle(2, 4);
-    wait_cells(12);
-    reg_expect(REG_LIVE, 32'h0B, "LIVE after the write that excludes plane 2");
-    model.set_mode(2, model.last_seq + 1, MODE_UNSURE);
-    latency_expect(model.last_seq + 1, -1, -1);
-    reg_write(REG_LIVE, 32'h0F);
-    model.set_mode(2, sent_seq[2] + 2, MODE_LIVE);
-    latency_expect(sent_seq[2] + 2, 13, 13);
-    wait_cells(8);
-    reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of plane 2 one slice late");
-    wait_cells(12);
+    // Excluded by a write, then rejoined one slice late (plane 2) and one cycle late (plane 3)
+    for (int plane = 2; plane < PLANES; plane++) begin
+      logic [7:0] live;
+      live = 8'h0F & ~(8'h01 << plane);
+      model.set_mode(plane, model.last_seq + 1, MODE_UNSURE);
+      latency_expect(model.last_seq + 1, -1, -1);
+      reg_write(REG_LIVE, 32'(live));
+      model.set_mode(plane, model.next_seq, MODE_EXCLUDED);
+      latency_expect(model.next_seq, 13, 13);
+      push_idle(plane, (plane == 2) ? 4 : 1);
+      wait_cells(12);
+      reg_expect(REG_LIVE, 32'(live), "LIVE after the write that excludes the plane");
+      model.set_mode(plane, model.last_seq + 1, MODE_UNSURE);
+      latency_expect(model.last_seq + 1, -1, -1);
+      reg_write(REG_LIVE, 32'h0F);
+      model.set_mode(plane, sent_seq[plane] + 2, MODE_LIVE);
+      latency_expect(sent_seq[plane] + 2, 13, 13);
+      wait_cells(8);
+      reg_expect(REG_LIVE, 32'h0F, "LIVE after the rejoin of a late plane");
+      wait_cells(12);
+      quiesce();
+      check_registers(8'h0F);
+      traffic_on = 1'b1;
+      wait_cells(4);
+    end
     quiesce();
-    check_registers(8'h0F);
     if (model.errors_out != 0 || model.skipped != 0)
       fail("the rejoin run failed or skipped cells");
 
@@ -1165,6 +1182,32 @@ module dsk_tb;
       fail($sformatf("%0d cells with cell_err, expected 3", model.errors_out));
     if (model.skipped != 0)
       fail("slice errors skipped cells");
+
+    // Plane 0 loses a slice, and the next one arrives with a flipped tag bit that reads as
+    // the lost tag. That slice is found for the lost tag but carries its error flag, so the
+    // cell is rebuilt; the plane then misses and is excluded.
+    traffic_on = 1'b1;
+    wait_cells(4);
+    seq = model.next_seq + 2;
+    if (seq[0])
+      seq++;
+    mute_from[0] = seq;
+    mute_to[0] = seq + 1;
+    flip(0, seq + 1, 0, 0, 18);
+    model.set_mode(0, seq + 2, MODE_EXCLUDED);
+    model.note_exclusion(0);
+    latency_expect(seq, -1, -1);
+    wait_output(seq + 12);
+    quiesce();
+    check_registers(8'h0E);
+    reg_write(REG_LIVE, 32'h0F);
+    latency_expect(model.next_seq, 13, 13);
+    model.set_mode(0, model.next_seq, MODE_UNSURE);
+    model.set_mode(0, model.next_seq + 1, MODE_LIVE);
+    traffic_on = 1'b1;
+    wait_cells(12);
+    quiesce();
+    check_registers(8'h0F);
   endtask
 
   // Core reset alone, at each lane phase, with APB accesses around it
