@@ -11,20 +11,25 @@
 --
 -- Sizes are scaled. The descriptor pipeline collapses to one step at this
 -- level, so the headroom above LEAD_LEVEL that the full design keeps for its
--- cycle pipeline (7 entries) shrinks to MARGIN entries. SLOTS = ENTRIES + 1
--- is the largest table that the slots allow: with ENTRIES = SLOTS a plane that
--- becomes live with a full table (an early plane that rejoins, for example)
--- has each slot read as its next slice overwrites it, and every live plane
--- hits, so no window rule removes it. A plane may fall LEAD_LEVEL + 1 slices
--- behind the source.
--- The tag space keeps its half-space compare and is larger than twice the
--- span of tags that can be live at once.
+-- cycle pipeline (7 entries) shrinks to MARGIN entries. ENTRIES = SLOTS as in
+-- the design, so the slot of the entry at wp is the one that the next slice
+-- rewrites. A read of that entry in the step that rewrites it is an error
+-- here, although at cycle level the good check of the read control either
+-- flags such a read or lets it run ahead of the writes (dsk_pipeline.m checks
+-- that). A plane may fall LEAD_LEVEL + 1 slices behind the source. The tag
+-- space keeps its half-space compare and is larger than twice the span of
+-- tags that can be live at once.
+--
+-- Left out: cycle timing inside a step, the lane aligner and lock sequence
+-- (a loss of lock is a flush, relock slices are lost tags), the merge and
+-- cell data, registers, alarms, counters and APB, and byte parity and marker
+-- errors other than as the error flag. Reads end within their step.
 --
 -- Faults are counted against FAULT_LIMIT: a tag parity error, a lost slice,
 -- a link stop or restart, a loss of lock, a resync request, a LIVE write, and
 -- a start skew that can exceed the window. Progress is required after the
 -- `calm traffic` point only while at most one fault has occurred. A run with
--- FAULT_LIMIT = 3 takes about five minutes on four threads and passes as well.
+-- FAULT_LIMIT = 3 takes about 260 s on four threads and passes as well.
 
 -- =============================================================================
 -- Constants
@@ -33,7 +38,7 @@
 const
   PLANES     : 4;
   ENTRIES    : 5;
-  SLOTS      : ENTRIES + 1;
+  SLOTS      : ENTRIES;
   MARGIN     : 2;
   LEAD_LEVEL : ENTRIES - MARGIN;
   WINDOW     : LEAD_LEVEL - 1;
@@ -77,7 +82,7 @@ type
   end;
 
   decision_t : enum { D_NONE, D_ACQUIRE, D_ACQUIRE_EXCLUDE, D_RELEASE,
-                      D_EXCLUDE, D_REACQUIRE };
+                      D_EXCLUDE, D_REACQUIRE, D_DROP };
 
 -- =============================================================================
 -- State
@@ -227,6 +232,19 @@ begin
   tidy(p);
 end;
 
+function any_live() : boolean;
+begin
+  return exists p: plane_t do live[p] endexists;
+end;
+
+-- A plane joins only with lead low, because a plane that joins with a full
+-- table has its oldest slot under the next slice's write at every release
+function can_join(p: plane_t) : boolean;
+begin
+  return rejoin[p] = RJ_READY & head_vld(p) & !lead(p) &
+         (older(head_tag(p), exp) | head_tag(p) = exp);
+end;
+
 -- Slice written at wp, evicting the oldest position
 procedure write_slice(p: plane_t; t: tag_t; c: tag_t; e: boolean);
 begin
@@ -245,7 +263,7 @@ begin
   endif;
 
   plane[p].last_tag := t;
-  if rejoin[p] = RJ_READY & lkp_vld & (older(t, exp) | t = exp) then
+  if lkp_vld & any_live() & can_join(p) then
     live[p]   := true;
     rejoin[p] := RJ_NONE;
   endif;
@@ -305,11 +323,6 @@ begin
          endexists;
 end;
 
-function any_live() : boolean;
-begin
-  return exists p: plane_t do live[p] endexists;
-end;
-
 function all_live_head() : boolean;
 begin
   return forall p: plane_t do !live[p] | head_vld(p) endforall;
@@ -330,18 +343,11 @@ begin
   return exists p: plane_t do live[p] & !hit(p) endexists;
 end;
 
--- Needs a live plane: with none there is no head to take the tag from
 function all_heads_newer() : boolean;
 begin
-  return any_live() & forall p: plane_t do
+  return forall p: plane_t do
            !live[p] | (head_vld(p) & newer(head_tag(p), exp))
          endforall;
-end;
-
-function can_join(p: plane_t) : boolean;
-begin
-  return rejoin[p] = RJ_READY & head_vld(p) &
-         (older(head_tag(p), exp) | head_tag(p) = exp);
 end;
 
 function any_join() : boolean;
@@ -369,11 +375,13 @@ begin
     endif;
   endif;
 
-  if all_live_hit() then
+  if !any_live() then
+    return D_DROP;
+  elsif all_live_hit() then
     return D_RELEASE;
   elsif any_live_miss() & any_live_lead() then
     return D_EXCLUDE;
-  elsif all_heads_newer() then
+  elsif any_live_miss() & all_heads_newer() then
     return D_REACQUIRE;
   else
     return D_NONE;
@@ -682,6 +690,12 @@ begin
     skip_ok := true;
     prune_all();
 
+  -- No live plane left while aligned
+  case D_DROP:
+    lkp_vld := false;
+    undefine exp;
+    settled := false;
+
   else
     error "unexpected decision";
   endswitch;
@@ -692,7 +706,7 @@ end;
 -- or before exp only between its write and the pruning two edges later, so a
 -- check gated by the spacing counter never sees it.
 rule "rejoin check"
-  lkp_vld & any_join()
+  lkp_vld & any_live() & any_join()
 ==>
 begin
   join_planes();
@@ -711,7 +725,8 @@ end;
 
 ruleset advance: boolean do
   rule "tick"
-    decision() = D_NONE & !(lkp_vld & any_join()) & (advance | !calm) &
+    decision() = D_NONE & !(lkp_vld & any_live() & any_join()) &
+    (advance | !calm) &
     forall p: plane_t do
       plane[p].arrived | plane[p].stopped | plane[p].lag = 0
     endforall
@@ -789,7 +804,13 @@ ruleset advance: boolean do
       elsif stall <= STALL_LIMIT then
         stall := stall + 1;
       endif;
-      if exists p: plane_t do rejoin[p] = RJ_READY & !plane[p].stopped endexists then
+      -- A plane that holds LEAD_LEVEL - 1 descriptors at a tick can reach lead
+      -- with its next slice, and it never joins with lead high. It waits for
+      -- idle slices then, so a join is required only below that.
+      if exists p: plane_t do
+           rejoin[p] = RJ_READY & !plane[p].stopped &
+           valid_count(p) < LEAD_LEVEL - 1
+         endexists then
         if join_wait <= STALL_LIMIT then join_wait := join_wait + 1; endif;
       else
         join_wait := 0;

@@ -6,18 +6,32 @@
 -- One rule firing is one clock edge. Every register is computed from the
 -- state before the edge. One partition is modelled in full (descriptor table,
 -- write and slot pointers, input registers, result register, read control,
--- SRAM contents per word) together with the controller's release decision and
--- spacing counter. A second live plane (the peer) sees the same source slices
--- with a fixed extra delay and keeps only the state that its lookup outputs
--- need.
+-- SRAM contents per word) together with the controller's release decision,
+-- spacing counter and the rejoin of that plane. The peer stands for the other
+-- live planes, one or three of them with equal timing. It sees the same source
+-- slices with a fixed extra delay and keeps only the state that its lookup
+-- outputs need.
 --
 -- Sizes are scaled. LEAD_LEVEL counts the leading plane's descriptors at the
 -- decision edge that sees the lagging plane miss, so WINDOW = LEAD_LEVEL - 1
 -- holds at any size. The headroom above LEAD_LEVEL only has to hold the
 -- descriptors written between that decision and the exclusion, so the full
 -- design's 7 entries (WINDOW = ENTRIES - 8) become 2 here
--- (WINDOW = ENTRIES - 3). SLOTS = ENTRIES + 1 keeps the slot of entry wp apart
--- from the slot that the next slice writes. Tags keep the half-space compare.
+-- (WINDOW = ENTRIES - 3). ENTRIES = SLOTS as in the design, so the slot of
+-- the entry at wp is the one that the next slice writes. Tags keep the
+-- half-space compare.
+--
+-- Delays up to NEAR_DELAY cycles run with any source gaps before the calm
+-- point. Longer delays, which only an early plane beyond the window that
+-- rejoins needs, run with a source that never pauses.
+--
+-- Left out: resync, loss of lock, lane skew inside a plane (fixed aligner
+-- latency), faults and reads of the peer, and the merge. Register writes
+-- (LIVE 0 and 1) reach this plane only.
+--
+-- Faults are counted against FAULT_LIMIT: a lost slice, a tag error, a data
+-- error and a LIVE write. A run with FAULT_LIMIT = 2 takes about 200 s on four
+-- threads and passes as well.
 
 -- =============================================================================
 -- Constants
@@ -25,12 +39,13 @@
 
 const
   ENTRIES    : 4;
-  SLOTS      : ENTRIES + 1;
+  SLOTS      : ENTRIES;
   LEAD_LEVEL : ENTRIES - 2;
   WINDOW     : LEAD_LEVEL - 1;
-  TAGS       : 16;
+  TAGS       : 32;
   HALF       : TAGS / 2;
-  MAX_DELAY  : 4 * (WINDOW + 1);
+  NEAR_DELAY : 4 * (WINDOW + 1);
+  MAX_DELAY  : 4 * ENTRIES;
   HISTORY    : MAX_DELAY + 5;
   FAULT_LIMIT: 1;
   STALL_LIMIT: 24;
@@ -48,7 +63,9 @@ type
   since_t : 1..4;
   stall_t : 0..STALL_LIMIT+1;
 
-  fault_t : enum { F_NONE, F_LOST, F_TAG_EXP, F_TAG_NEXT, F_TAG_PARITY, F_DATA };
+  fault_t : enum { F_NONE, F_LOST, F_TAG_EXP, F_TAG_NEXT, F_TAG_PARITY, F_DATA,
+                   F_REJOIN, F_CUT };
+  weight_t : 0..4;
 
   entry_t : record
     valid : boolean;
@@ -80,6 +97,7 @@ var
   gap      : 0..3;
   main_dly : delay_t;
   peer_dly : delay_t;
+  peer_many: boolean;
 
   -- Partition: slices, table and pointers
   slice    : array [0..1] of slice_t;
@@ -129,6 +147,8 @@ var
   flush    : boolean;
   main_live: boolean;
   peer_live: boolean;
+  rejoin   : boolean;
+  rejoin_wait : 0..3;
   rel_cell : tag_t;
   rel_gap  : 0..4;
 
@@ -167,8 +187,31 @@ begin
 end;
 
 -- =============================================================================
+-- Controller functions
+-- =============================================================================
+
+-- Planes in a group for the majority rule, the peer counting as one or three
+function weight(main: boolean; peer: boolean) : weight_t;
+var n: weight_t;
+begin
+  n := 0;
+  if main then n := n + 1; endif;
+  if peer & peer_many then
+    n := n + 3;
+  elsif peer then
+    n := n + 1;
+  endif;
+  return n;
+end;
+
+-- =============================================================================
 -- Source
 -- =============================================================================
+
+function wide() : boolean;
+begin
+  return main_dly > NEAR_DELAY | peer_dly > NEAR_DELAY;
+end;
 
 -- Tag of the slice started `age` cycles ago, relative to the source
 function start_tag(age: 0..HISTORY) : tag_t;
@@ -216,6 +259,12 @@ end;
 
 procedure tidy();
 begin
+  for k := 0 to HISTORY do
+    if k > main_dly & k > peer_dly + 4 then
+      history[k] := false;
+    endif;
+  endfor;
+  if !rejoin then undefine rejoin_wait; endif;
   for i: index_t do
     if !table[i].valid then
       undefine table[i].tag;
@@ -261,8 +310,10 @@ end;
 -- Start
 -- =============================================================================
 
--- One plane sees the source with no delay, the other up to MAX_DELAY later
-ruleset delay: delay_t; peer_late: boolean do
+-- One plane sees the source with no delay, the other up to MAX_DELAY later.
+-- Only the peer runs later than NEAR_DELAY, so larger delays of this plane
+-- start as NEAR_DELAY.
+ruleset delay: delay_t; peer_late: boolean; many: boolean do
 startstate "reset"
 begin
   for k := 0 to HISTORY do history[k] := false; endfor;
@@ -270,10 +321,14 @@ begin
   if peer_late then
     main_dly := 0;
     peer_dly := delay;
+  elsif delay > NEAR_DELAY then
+    main_dly := NEAR_DELAY;
+    peer_dly := 0;
   else
     main_dly := delay;
     peer_dly := 0;
   endif;
+  peer_many := many;
 
   for k := 0 to 1 do slice[k].active := false; endfor;
   for i: index_t do table[i].valid := false; endfor;
@@ -302,6 +357,7 @@ begin
   flush     := false;
   main_live := true;
   peer_live := true;
+  rejoin    := false;
 
   undefine last_rel;
   has_last := false;
@@ -320,10 +376,14 @@ endruleset;
 ruleset start: boolean; fault: fault_t do
 rule "edge"
   -- Source sends at most one slice every four cycles, without gaps once calm
-  (!start | gap = 0) & (!calm | start | gap > 0) &
+  -- or with a delay beyond NEAR_DELAY
+  (!start | gap = 0) & (!(calm | wide()) | start | gap > 0) &
   (fault = F_NONE |
    (!calm & faults < FAULT_LIMIT &
-    ((main_dly = 0 & start) | (main_dly > 0 & history[main_dly - 1]))))
+    (fault = F_REJOIN & !main_live & !rejoin |
+     fault = F_CUT & (main_live | rejoin) |
+     fault != F_REJOIN & fault != F_CUT &
+     ((main_dly = 0 & start) | (main_dly > 0 & history[main_dly - 1])))))
 ==>
 var
   -- Values before the edge
@@ -335,10 +395,13 @@ var
   o_wp      : index_t;
 
   -- Controller decision
-  hit_main  : boolean;
-  hit_peer  : boolean;
-  all_hit   : boolean;
+  miss_main : boolean;
+  miss_peer : boolean;
   any_lead  : boolean;
+  drop_main : boolean;
+  drop_peer : boolean;
+  join_run  : boolean;
+  join_alone: boolean;
   released  : boolean;
   changed   : boolean;
   n_exp     : tag_t;
@@ -357,9 +420,6 @@ var
   i         : index_t;
   fin       : boolean;
   fin_idx   : index_t;
-  o_rd_cnt  : 0..4;
-  o_rd_slot : slot_t;
-  o_rd_good : boolean;
 begin
   o_table    := table;
   o_res_hit  := res_hit;
@@ -369,9 +429,6 @@ begin
     o_res_err  := res_err;
   endif;
   o_wp       := wp;
-  o_rd_cnt   := rd_cnt;
-  o_rd_good  := rd_cnt > 0 & !rd_err;
-  if o_rd_good then o_rd_slot := rd_slot; endif;
   fin        := exists s: 0..1 do slice[s].active & slice[s].phase = 6 endexists;
   fin_idx    := (wp + ENTRIES - 1) % ENTRIES;
   released   := false;
@@ -389,32 +446,48 @@ begin
   -- Controller decision, plane inputs used only at since = 4
   -- ---------------------------------------------------------------------------
 
-  hit_main := !main_live | res_hit;
-  hit_peer := !peer_live | peer_hit;
-  any_lead := (main_live & lead) | (peer_live & peer_lead);
+  miss_main := main_live & !res_hit;
+  miss_peer := peer_live & !peer_hit;
+  any_lead  := (main_live & lead) | (peer_live & peer_lead);
+  drop_main := false;
+  drop_peer := false;
 
-  if since = 4 & (main_live | peer_live) then
-    if !lkp_vld then
+  if since = 4 & !lkp_vld & (main_live | peer_live) then
 
-      -- Acquire
-      if (!main_live | head_vld) & (!peer_live | peer_head_vld) then
-        if main_live then
-          newest := head_tag;
-          if peer_live & newer(peer_head, newest) then newest := peer_head; endif;
-        else
-          newest := peer_head;
-        endif;
-        n_exp   := tag_add(newest, 1);
-        n_vld   := true;
-        changed := true;
-        skip_ok := true;
-      elsif any_lead then
-        -- One plane against one: exclude the plane without a head
-        if main_live & !head_vld then main_live := false; endif;
-        if peer_live & !peer_head_vld then peer_live := false; endif;
+    -- Acquire
+    if (!main_live | head_vld) & (!peer_live | peer_head_vld) then
+      if main_live then
+        newest := head_tag;
+        if peer_live & newer(peer_head, newest) then newest := peer_head; endif;
+      else
+        newest := peer_head;
       endif;
+      n_exp   := tag_add(newest, 1);
+      n_vld   := true;
+      changed := true;
+      skip_ok := true;
 
-    elsif hit_main & hit_peer then
+    -- Majority rule: the planes with a head go when they are fewer
+    elsif any_lead then
+      if weight(main_live & !head_vld, peer_live & !peer_head_vld) >
+         weight(main_live & head_vld, peer_live & peer_head_vld) then
+        drop_main := main_live & head_vld;
+        drop_peer := peer_live & peer_head_vld;
+      else
+        drop_main := main_live & !head_vld;
+        drop_peer := peer_live & !peer_head_vld;
+      endif;
+    endif;
+
+  elsif since = 4 & lkp_vld & !main_live & !peer_live then
+
+    -- No live plane left
+    n_vld   := false;
+    changed := true;
+
+  elsif since = 4 & lkp_vld then
+
+    if !miss_main & !miss_peer then
 
       -- Release
       assert !has_last | newer(exp, last_rel) "cell released out of tag order";
@@ -428,16 +501,18 @@ begin
       changed  := true;
       released := true;
 
+    -- Majority rule: the planes that hit go when they are fewer, and the
+    -- controller acquires
     elsif any_lead then
-
-      -- Majority rule for two planes: a tie excludes the plane that misses,
-      -- both missing means acquire
-      if !hit_main & !hit_peer then
-        n_vld   := false;
-        changed := true;
+      if weight(miss_main, miss_peer) >
+         weight(main_live & !miss_main, peer_live & !miss_peer) then
+        drop_main := main_live & !miss_main;
+        drop_peer := peer_live & !miss_peer;
+        n_vld     := false;
+        changed   := true;
       else
-        if !hit_main then main_live := false; endif;
-        if !hit_peer then peer_live := false; endif;
+        drop_main := miss_main;
+        drop_peer := miss_peer;
       endif;
 
     elsif (!main_live | (head_vld & newer(head_tag, exp))) &
@@ -455,6 +530,18 @@ begin
       skip_ok := true;
     endif;
   endif;
+
+  -- Rejoin of this plane, on any edge, from the registered head and lead. It
+  -- joins only with lead low, so never with a full table.
+  join_run   := rejoin & rejoin_wait = 3 & fault != F_CUT & lkp_vld &
+                head_vld & !newer(head_tag, exp) & !lead;
+  join_alone := rejoin & rejoin_wait = 3 & fault != F_CUT &
+                !main_live & !peer_live;
+  if join_alone then
+    n_vld   := false;
+    changed := true;
+  endif;
+  n_flush := fault = F_REJOIN | join_alone;
 
   -- ---------------------------------------------------------------------------
   -- Partition: read control (rd_req_q high before this edge)
@@ -479,10 +566,12 @@ begin
     if rd_cnt > 0 then rd_word := rd_word + 1; endif;
   endif;
 
-  -- Good read: hit and the entry still valid after this edge
+  -- Good read: hit, the entry valid in the capture cycle and not evicted on
+  -- this edge. With ENTRIES = SLOTS an entry evicted here has its slot
+  -- rewritten from the next edge on.
   if rd_req_q then
     assert rd_cnt = 0 "rd_req while a read is in progress";
-    good := o_res_hit & !flush_q;
+    good := o_res_hit;
     if good then
       good := o_table[o_res_idx].valid & !evicting(o_res_idx);
     endif;
@@ -593,8 +682,8 @@ begin
                 error "slot rewritten while its descriptor is live";
               endif;
             endfor;
-            if (o_rd_good & o_rd_slot = v) | (rd_cnt > 0 & !rd_err & rd_slot = v) then
-              error "slot rewritten while its read is in progress";
+            if rd_cnt > 0 & !rd_err & rd_slot = v & slice[s].phase - 4 >= rd_word then
+              error "word rewritten before its good read";
             endif;
             sram[v][slice[s].phase - 4] := slice[s].cell;
           endif;
@@ -680,6 +769,16 @@ begin
     rel_gap := rel_gap + 1;
   endif;
   flush   := n_flush;
+  main_live := (main_live & !drop_main & fault != F_CUT) | join_run | join_alone;
+  peer_live := peer_live & !drop_peer;
+  if fault = F_REJOIN then
+    rejoin      := true;
+    rejoin_wait := 0;
+  elsif fault = F_CUT | join_run | join_alone then
+    rejoin := false;
+  elsif rejoin & rejoin_wait < 3 then
+    rejoin_wait := rejoin_wait + 1;
+  endif;
   if changed then
     since := 1;
   elsif since < 4 then
