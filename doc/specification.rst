@@ -181,14 +181,15 @@ In each cycle the first of the following rules that applies is taken.
       that leads the others by more than the window fills its table while they are still
       empty. A tie excludes the planes without a head.
 
-3. While aligned (``lkp_vld`` high):
+3. While aligned (``lkp_vld`` high), with no live plane ``lkp_vld`` drops and the controller
+   waits as in an acquisition. Otherwise:
 
    a. When every live plane hits, the cell is released and the expected tag advances.
    b. Otherwise, when some live plane misses and some live plane asserts ``lead``, the planes
       that miss are excluded. If they outnumber the planes that hit, the planes that hit are
       excluded instead and an acquisition starts.
-   c. Otherwise, when every live plane has a valid head newer than the expected tag, the
-      expected tag has been lost everywhere. The expected tag becomes the newest live head tag
+   c. Otherwise, when some live plane misses and every live plane has a valid head newer
+      than the expected tag, the expected tag has been lost everywhere. The expected tag becomes the newest live head tag
       plus one at once, and the skipped cells are counted as in an acquisition. ``lkp_vld``
       stays high, because dropping it for the four edges of a full acquisition would put every
       later release four edges behind until an idle slice.
@@ -223,10 +224,19 @@ The leading plane then holds its slices from the expected tag up to WINDOW newer
 is LEAD_LEVEL descriptors, and the lagging plane hits on the same decision edge at which
 ``lead`` is first seen. A plane lagging by any more is missing at that edge and is excluded.
 
-The window also protects the slots. A slot is rewritten 64 slices after its last write. The
-fastest live plane runs at most WINDOW slices ahead and a read ends within 13 cycles of its
-release, so with ENTRIES of at most 64 no slot is rewritten while its descriptor is live or
-its read is in progress. Eviction at word 0 is the fallback.
+The window also protects the slots. A slot is rewritten 64 slices after its last write, and
+the fastest live plane runs at most WINDOW slices ahead, so in normal operation no slot is
+rewritten while its descriptor is live or its read is in progress. At 64 entries, where the
+table holds as many descriptors as there are slots, a plane left alone with a backlog of
+ENTRIES - 1 (after a lost slice and an exclusion at the window edge) reads its oldest slot while
+the next slice rewrites it. Each word is then read one cycle before it is rewritten, which is
+safe word by word. A read captured on the edge that evicts its entry is flagged with ``rd_err``
+and does not access the SRAM, and eviction at word 0 is the fallback.
+
+A rejoin waits for idle slices in two cases, because the rejoining plane's ``lead`` stays high.
+The first is a backlog of about LEAD_LEVEL cells on the live planes, for example after an
+exclusion at the window edge. The second is a rejoining plane that is early by exactly WINDOW
+slices. At full rate the rejoin then stays pending, and the plane's slices go on being rebuilt.
 
 2.8 Merge
 ---------
