@@ -803,8 +803,8 @@ module dsk_tb;
         worst = expected;
       quiesce();
       check_registers(8'h0F);
-      if (model.rebuilt_max != 0 || model.errors_out != 0)
-        fail($sformatf("lane offsets of set %0d cost rebuilt or failed cells", config_index));
+      if (model.rebuilt_max != 0 || model.errors_out != 0 || model.skipped != 0)
+        fail($sformatf("lane offsets of set %0d cost rebuilt, failed or skipped cells", config_index));
     end
     if (latency_high > 16)
       fail($sformatf("worst-case latency %0d cycles is over 16", latency_high));
@@ -1779,8 +1779,8 @@ module dsk_tb;
     reg_expect(REG_LIVE, 32'h0F, "LIVE after the last rejoin");
     quiesce();
     check_registers(8'h0F);
-    if (model.errors_out != 0)
-      fail("cell_err after a loss of lock on one plane");
+    if (model.errors_out != 0 || model.skipped != 0)
+      fail("cell_err or skipped cells after a loss of lock on one plane");
     $display("lock lost between a hit and its read in %0d of 10 rounds", caught);
     if (caught == 0)
       fail("no round lost lock between a hit and its read");
