@@ -17,8 +17,8 @@ module dsk_tb;
   real            clk_period = 7.233;
   logic           clk        = 1'b0;
   logic           pclk       = 1'b0;
-  logic           rst_n      = 1'b0;
-  logic           presetn    = 1'b0;
+  logic           rst_n      = 1'b1;
+  logic           presetn    = 1'b1;
   logic           test_mode  = 1'b0;
 
   logic [19:0]    rx [PLANES][LANES];
@@ -644,7 +644,10 @@ module dsk_tb;
     model.set_epoch(cyc);
   endtask
 
+  // Both resets fall before the first clock edge, so that every asynchronous reset acts
+  // on its edge rather than on whatever state the flip-flops start in
   task automatic power_on_reset();
+    #1;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6) @(negedge clk);
