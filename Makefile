@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 BUILD   := build
 SIGNOFF := signoff
 
-.PHONY: all test bench mutants model xcheck ci signoff clean
+.PHONY: all test bench mutants coverage model xcheck ci clean
 
 all: test
 
@@ -22,7 +22,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/dsk_top.toml --only mutants --out $(BUILD)/signoff/mutants_top
 
-test: bench
+coverage:
+	$(SIGNOFF) run signoff/dsk_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
+
+test: bench mutants
 
 model:
 	$(MAKE) -C protocol all
@@ -34,13 +37,16 @@ xcheck:
 # Flow
 # -----------------------------------------------------------------------------
 
--include flow/flow.mk
+include flow/flow.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: test
+# ci-early runs the partition through global placement first (ci-flow)
+ci: test xcheck
+	$(MAKE) ci-early
+	$(MAKE) fpcheck-bad
 
 clean:
 	rm -rf $(BUILD)/signoff
