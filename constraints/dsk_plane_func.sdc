@@ -21,10 +21,14 @@ set_timing_derate -late  -net_delay  1.05
 # Boundary
 # ------------------------------------------------------------------------------
 
-# The clock port is left undriven, because the timing view written from this
-# file would otherwise carry the driver's delay into every arc.
 set data_inputs [get_ports {rst_n rx_lane* lkp_tag[*] lkp_vld flush rd_req test_mode scan_en scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+
+# The clock's driver is left out where the partition's timing views are
+# written, because a view would carry its delay into every arc.
+if {![info exists ::writing_timing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -4,9 +4,15 @@
 # ------------------------------------------------------------------------------
 
 # The session holds one corner only: with several loaded, the fast view
-# would take the slow corner's clock-to-output and hide hold at the top.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+# would take the slow corner's clock-to-output and hide hold at the top. The
+# constraints are read as committed, with the clock port left undriven.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$source.odb
+set ::writing_timing_views 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 estimate_parasitics -placement
 
