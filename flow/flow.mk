@@ -15,9 +15,12 @@ PLANE_RESULTS = $(PLANE_WORK)/results/ihp-sg13g2/dsk_plane/base
 PLANE_REPORTS = $(PLANE_WORK)/reports/ihp-sg13g2/dsk_plane/base
 PLANE_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_plane/config.mk WORK_HOME=$(PLANE_WORK)
 
-CI_WORK    = $(FLOW_BUILD)/ci
-CI_RESULTS = $(CI_WORK)/results/ihp-sg13g2/dsk_plane/base
-CI_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_plane/config.mk WORK_HOME=$(CI_WORK)
+CI_WORK        = $(FLOW_BUILD)/ci
+CI_RESULTS     = $(CI_WORK)/results/ihp-sg13g2/dsk_plane/base
+CI_ORFS        = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_plane/config.mk WORK_HOME=$(CI_WORK)
+CI_VIEWS       = $(CI_WORK)/views
+CI_TOP_WORK    = $(FLOW_BUILD)/ci-top
+CI_TOP_RESULTS = $(CI_TOP_WORK)/results/ihp-sg13g2/dsk_top/base
 
 TOP_WORK    = $(FLOW_BUILD)/dsk_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dsk_top/base
@@ -52,7 +55,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_top/floorplan.tcl $(FLOW_DIR)/dsk_top/row
 TOP_PLACE_INPUTS = $(FLOW_DIR)/dsk_top/chains.tcl
 TOP_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
 
-.PHONY: synth-plane place-plane plane-views ci-flow place-top fpcheck fpcheck-bad early
+.PHONY: synth-plane place-plane plane-views ci-flow ci-early place-top fpcheck fpcheck-bad early pictures
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -86,9 +89,22 @@ $(PLANE_VIEWS)/dsk_plane.lef: $(PLANE_RESULTS)/3_place.odb
 
 # Partition through global placement, failing on the checks that CI holds
 ci-flow:
-	rm -rf $(CI_WORK)
+	rm -rf $(CI_WORK) $(CI_TOP_WORK)
 	$(CI_ORFS) 3_3_place_gp
 	$(CI_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks
+	$(PROJECT_ROOT)/scripts/fpcheck plane $(CI_RESULTS)/3_3_place_gp.odb
+
+# Early sign-off of both levels as CI builds them: the partition as placed
+# globally, and the top as synthesized against views of that placement
+ci-early: ci-flow
+	mkdir -p $(CI_VIEWS)
+	for corner in slow fast typ; do \
+	  $(CI_ORFS) run CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=3_3_place_gp VIEW_DIR=$(CI_VIEWS) \
+	    RUN_SCRIPT=$(FLOW_DIR)/tcl/write_views.tcl RUN_LOG_NAME_STEM=3_7_views_$$corner || exit 1; \
+	done
+	$(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_top/config.mk WORK_HOME=$(CI_TOP_WORK) PLANE_VIEWS=$(CI_VIEWS) synth
+	cd $(PROJECT_ROOT) && signoff run signoff/dsk_plane.toml --early $(CI_RESULTS)/3_3_place_gp.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/dsk_top.toml --early $(CI_TOP_RESULTS)/1_2_yosys.v
 
 # ------------------------------------------------------------------------------
 # Top
@@ -121,5 +137,17 @@ fpcheck-bad:
 	@grep "FPCHECK FAIL lkp_hit .* outside the north window" $(FLOW_BUILD)/fpcheck_bad.log
 
 early:
-	signoff run signoff/dsk_plane.toml --early $(PLANE_RESULTS)/3_place.odb
-	signoff run signoff/dsk_top.toml --early $(TOP_RESULTS)/3_place.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/dsk_plane.toml --early $(PLANE_RESULTS)/3_place.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/dsk_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Pictures of both placed levels for the run records
+# ------------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+pictures:
+	$(PLANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_BOXES=$(PLANE_WORK)/picture.txt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_png.py $(PLANE_WORK)/picture.txt $(PROJECT_ROOT)/runs/dsk_plane_placed.png
+	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE_BOXES=$(TOP_WORK)/picture.txt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_png.py $(TOP_WORK)/picture.txt $(PROJECT_ROOT)/runs/dsk_top_placed.png

@@ -16,7 +16,8 @@ if len(sys.argv) != 3:
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 
-# Kind: layer number, frame and fill colour, dither pattern (1 hollow)
+# Kind: layer number, frame and fill colour, dither pattern (1 hollow). The
+# TopMetal2 straps of the top cover the whole die and are left out.
 styles = {
     "die":       (1, 0x000000, 0xffffff, 1),
     "cell":      (2, 0x8c96aa, 0x8c96aa, 0),
@@ -24,7 +25,6 @@ styles = {
     "macro":     (4, 0x303848, 0xb4bccc, 5),
     "Metal5":    (5, 0xc07820, 0xc07820, 0),
     "TopMetal1": (6, 0x2048c0, 0x2048c0, 0),
-    "TopMetal2": (7, 0x20a050, 0x20a050, 0),
     "pin":       (8, 0xd02020, 0xd02020, 0),
 }
 
@@ -35,6 +35,8 @@ layers = {kind: layout.layer(number, 0) for kind, (number, *_) in styles.items()
 with open(boxes_file) as boxes:
     for line in boxes:
         kind, *corners = line.split()
+        if kind not in layers:
+            continue
         top.shapes(layers[kind]).insert(db.DBox(*map(float, corners)))
 
 with tempfile.TemporaryDirectory() as folder:
@@ -57,9 +59,9 @@ for kind, (number, frame, fill, dither) in styles.items():
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = view.box()
+box = top.dbbox()
 width = 800
 height = max(200, round(width * box.height() / box.width()))
+view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
 view.save_image(png_file, width, height)
 print(f"{png_file}: {width} x {height}")

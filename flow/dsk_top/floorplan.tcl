@@ -50,7 +50,7 @@ set strip_bottom [expr {$strip_bottom + 20.0}]
 # Merge and controller under the cell output pins, at the centroid of the
 # four partitions' north pin windows (marked by their clock pins)
 set windows [lmap name $planes { lindex [pin_centre [$block findInst $name] clk] 0 }]
-set merge_centre [expr {([join $windows +]) / [llength $windows]}]
+set merge_centre [expr {[tcl::mathop::+ {*}$windows] / [llength $windows]}]
 unit_region merge [list [expr {$merge_centre - 300.0}] $strip_bottom [expr {$merge_centre + 300.0}] [expr {$die_top - 10.0}]] \
   {u_merge.* u_ctrl.*}
 
