@@ -1652,11 +1652,11 @@ module dsk_tb;
     if (model.skipped != 0 || model.rebuilt_max != 0)
       fail("planes locking at different times cost skipped or rebuilt cells");
 
-    // A failed measurement, or a new lane offset, between good slices restarts the count
-    // of good slices. The plane under test then locks last, and the first cell follows
-    // the first slice it stores.
+    // A failed measurement, a stray marker or a new lane offset between good slices
+    // restarts the count of good slices. The plane under test then locks last, and the
+    // first cell follows the first slice it stores.
     traffic_on = 1'b1;
-    for (int round = 0; round < 2 * PLANES; round++) begin
+    for (int round = 0; round < 3 * PLANES; round++) begin
       int     plane;
       longint release_cycle;
       longint first;
@@ -1682,6 +1682,9 @@ module dsk_tb;
       if (round < PLANES) begin
         latency_expect(0, 13, 13);
         flip(plane, first + 1, 0, 2, 19);
+      end else if (round < 2 * PLANES) begin
+        latency_expect(0, 13, 13);
+        flip(plane, first + 1, 2, plane, 19);
       end else begin
         latency_expect(0, 14, 14);
         skew_plane = plane;
@@ -1693,7 +1696,7 @@ module dsk_tb;
       wait_cells(12);
 
       // The slice that brings the new offset may count as good or not
-      if (model.first_seq != first + 5 && !(round >= PLANES && model.first_seq == first + 4))
+      if (model.first_seq != first + 5 && !(round >= 2 * PLANES && model.first_seq == first + 4))
         fail($sformatf("round %0d: first cell after the lock of plane %0d is tag %03h, expected %03h", round,
                        plane, tag_of(model.first_seq), tag_of(first + 5)));
     end
