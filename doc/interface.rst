@@ -145,7 +145,7 @@ Offset   Name           Access  Reset        Fields
 0x000    ID             RO      0x44534B01   identification
 0x004    CTRL           WO      0            [0] RESYNC, write 1 to request a resync, reads 0
 0x008    LIVE           RW      0x0000000F   [3:0] live mask, [7:4] rejoin pending (RO)
-0x00C    STATUS         RO      0            [11:0] expected tag, [16] aligned, [20] acquiring
+0x00C    STATUS         RO      0x00100000   [11:0] expected tag, [16] aligned, [20] acquiring
 0x010    ALARM          RW1C    0            [3:0] slice alarm, [7:4] drop, [11:8] excluded by the
                                              controller, one bit per plane, [12] cell error,
                                              [13] cells skipped

@@ -305,7 +305,7 @@ module dsk_align_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (|rd_req) begin
+    if (rst_n && |rd_req) begin
       assert (released == 3'b000)
         else $error("releases closer than four cycles");
     end

@@ -337,7 +337,7 @@ module dsk_desc_table
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       assert (lkp_hit == expect_hit && (!lkp_hit || match_first == expect_first))
         else $error("lookup result differs from the descriptors one cycle earlier");
     end

@@ -110,7 +110,7 @@ module dsk_deskew_buffer
 
   // Port A and port B never meet on one address
   always_ff @(posedge clk) begin
-    if (write_en && read_en) begin
+    if (rst_n && write_en && read_en) begin
       assert (write_addr != read_addr)
         else $error("read and write of SRAM address %h in one cycle", read_addr);
     end

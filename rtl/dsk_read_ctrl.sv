@@ -85,7 +85,7 @@ module dsk_read_ctrl
 
   // The controller spaces releases by a full slice
   always_ff @(posedge clk) begin
-    if (request) begin
+    if (rst_n && request) begin
       assert (!addressing || last_addr)
         else $error("rd_req while a read is in progress");
     end
