@@ -460,7 +460,46 @@ section 9.1 for the worst of them, with plane 0's raised lanes and plane 3's lon
 9.1 Partition budgets
 ---------------------
 
-The derivation is completed from the placed top.
+The partition budgets were measured on the placed top, with each partition represented by the
+timing view written from its own placed database, at the slow corner with 5% derate, ideal
+clocks and 0.22 ns of setup uncertainty. An input budget is the latest arrival at the partition
+pin over the four contexts plus a margin of at least 0.25 ns. An output budget is the time that
+the top spends after the pin, up to and including its capture setup and uncertainty, less the
+partition's own 0.22 ns of uncertainty. Every minimum is 0 ns, because the smallest arrival
+seen at a partition input was 0.043 ns and every partition output is a register. The worst
+context of each interface is given below (the records of the placed runs hold the figures of
+all four).
+
+=================================  ==========  ==========  ======  ======  =============================
+Interface                          Direction   Worst       Worst   Budget  Note
+                                               context     (ns)    (ns)
+=================================  ==========  ==========  ======  ======  =============================
+``rst_n``                          in          plane 0     1.571   2.50    from the plane's own
+                                                                           distribution register
+``rx_lane*``                       in          plane 0     3.910   4.30    3.3 ns at the top pin and the
+                                                                           330 um run beside the keep-out
+``lkp_tag``, ``lkp_vld``,          in          plane 0     3.353   3.60    farthest from the controller
+``flush``, ``rd_req``
+``test_mode``, ``scan_en``,        in          plane 0     3.825   4.10    from the east pins
+``scan_in``
+``lkp_hit``, ``head_tag``,         out         plane 0     6.115   5.95    no top input register, shared
+``head_vld``, ``lead``                                                     with the top (below)
+``rd_data``, ``rd_vld``,           out         plane 3     1.441   2.50    1.5 mm read bus
+``rd_err``
+``alarm``, ``drop``                out         plane 0     2.515   3.00    to the registers at the east
+``scan_out``                       out         plane 0     4.246   4.40    to the east pins
+=================================  ==========  ==========  ======  ======  =============================
+
+The lookup result is the one output whose budget is shared and not simply measured. With
+5.95 ns of output delay the partition must put ``lkp_hit``, ``head_tag``, ``head_vld`` and
+``lead`` on its pins within 7.233 - 0.22 - 5.95 = 1.063 ns of its clock. The placed partition's
+view gives 0.807 ns (register clock to output and the run to the north corridor). The top spends
+1.17 ns on the 1.3 mm run from plane 0 to the controller and about 4.3 ns in the acquisition
+logic, where the newest live head tag plus one is formed. That is the top's longest path and
+the one to watch after the clock tree. In ``shift`` every partition port has 25% of 40 ns, and
+the top's wiring takes at most 4.25 ns after any partition pin, so 10 ns holds in every context.
+These figures rest on placement estimates. Flat timing with extracted parasitics of both levels
+is the final check.
 
 10 Protocol Model Check
 =======================
