@@ -438,8 +438,11 @@ TopMetal2 for power only.
 8 Power
 =======
 
-Each partition has Metal1 rails, horizontal Metal5 straps over the whole core that also cross
-the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The top
+Each partition has Metal1 rails, horizontal Metal5 straps over the SRAMs that cross their
+Metal4 supply pins, and vertical TopMetal1 straps that are its supply pins. The Metal1 rails
+join the TopMetal1 straps directly. Metal5 straps over the rows, as first planned, run parallel
+to the rails and leave them nothing to connect to, so the grid generator could not close those
+channels. The top
 has Metal1 rails and TopMetal1 straps in its own areas and horizontal TopMetal2 straps across
 the whole die, joined to each partition's TopMetal1 pins. Only TopMetal2 crosses the keep-out.
 The top is fed at TopMetal2 points on a 250 um grid that stands for the chip's bumps. The
