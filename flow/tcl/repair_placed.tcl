@@ -11,6 +11,13 @@
 estimate_parasitics -placement
 repair_timing_helper -setup -setup_margin 0.10 -sequence "unbuffer,sizeup,swap,clone,split"
 
+# A net too long for any size of its driver (there is one XNOR size only)
+# needs a buffer, so the paths still failing get a second pass that may
+# buffer them.
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+  repair_timing_helper -setup -sequence "buffer,sizeup,swap"
+}
+
 detailed_placement
 optimize_mirroring
 utl::info FLW 940 "Placement violations after repair: [check_placement -verbose]"
