@@ -104,7 +104,7 @@ ci-early: ci-flow
 	done
 	$(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_top/config.mk WORK_HOME=$(CI_TOP_WORK) PLANE_VIEWS=$(CI_VIEWS) synth
 	cd $(PROJECT_ROOT) && signoff run signoff/dsk_plane.toml --early $(CI_RESULTS)/3_3_place_gp.odb
-	cd $(PROJECT_ROOT) && signoff run signoff/dsk_top.toml --early $(CI_TOP_RESULTS)/1_2_yosys.v
+	cd $(PROJECT_ROOT) && signoff run signoff/dsk_top.toml --early $(CI_TOP_RESULTS)/1_2_yosys.v -D plane_views=$(CI_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Top

@@ -25,3 +25,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are mapped and the chains are stitched by the flow; functional behaviour is compared with scan_en and test_mode low"
+
+# Port budgets of the partition, one set for all four placed contexts
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["rx_lane*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["lkp_tag", "lkp_vld", "flush", "rd_req"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["lkp_hit", "head_tag", "head_vld", "lead"]
+modes = ["func"]
+output_ns = [0.0, 5.95]
+
+[[timing.port]]
+name = ["rd_data", "rd_vld", "rd_err"]
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["alarm", "drop"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

@@ -1,6 +1,10 @@
 include = "signoff/dsk_top.limits.toml"
 design = "designs/dsk_top.json"
 
+[vars]
+plane_views = "build/flow/dsk_plane/views"
+plane_gds = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsk_top_func.sdc"]
@@ -14,6 +18,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "dsk_plane"
+lef = "$plane_views/dsk_plane.lef"
+gds = "$plane_gds"
+lib = { slow = "$plane_views/dsk_plane_slow.lib", typical = "$plane_views/dsk_plane_typ.lib", fast = "$plane_views/dsk_plane_fast.lib" }
+
+# Test controls in functional mode, budgeted as the scan ports
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
