@@ -140,6 +140,7 @@ module dsk_tb;
   int             lane_off [PLANES][LANES];
   longint         skew_cycle     = -1;
   int             skew_plane     = 0;
+  int             skew_offset    = 1;
   int             gen_word [PLANES]        = '{default: -1};
   longint         gen_seq [PLANES]         = '{default: 0};
   int             gen_idle [PLANES]        = '{default: 0};
@@ -351,7 +352,7 @@ module dsk_tb;
 
   function automatic void drive_cycle();
     if (cyc == skew_cycle)
-      lane_off[skew_plane][1] = 1;
+      lane_off[skew_plane][1] = skew_offset;
     for (int p = 0; p < PLANES; p++) begin
       hist[p][0] = hist[p][1];
       hist[p][1] = hist[p][2];
@@ -588,6 +589,28 @@ module dsk_tb;
   function automatic void idle_all(int cycles);
     for (int p = 0; p < PLANES; p++)
       push_idle(p, cycles);
+  endfunction
+
+  // Idle words on every plane ahead of a queued slice, the last one with an optional stray marker
+  function automatic void idle_before(longint seq, int cycles, int mark_plane = -1, int mark_lane = 0);
+    for (int p = 0; p < PLANES; p++) begin
+      item_t item;
+      int    place;
+      place = -1;
+      foreach (plane_queue[p][i])
+        if (place < 0 && plane_queue[p][i].kind == ITEM_SLICE && plane_queue[p][i].seq == seq)
+          place = i;
+      if (place < 0) begin
+        fail($sformatf("slice of tag %03h is no longer queued on plane %0d", tag_of(seq), p));
+        return;
+      end
+      item.kind = ITEM_IDLE;
+      item.seq = 0;
+      item.cycles = cycles;
+      item.mark_at = (p == mark_plane) ? cycles - 1 : -1;
+      item.mark_lane = mark_lane;
+      plane_queue[p].insert(place, item);
+    end
   endfunction
 
   // A silent plane sends idle words in place of its slices from the next cell on
@@ -847,9 +870,10 @@ module dsk_tb;
     quiesce();
     check_registers(8'h0E);
 
+    // Pruning keeps the excluded plane's table empty over two passes of its write position
     latency_expect(model.next_seq, 13, 13);
     traffic_on = 1'b1;
-    wait_cells(16);
+    wait_cells(2 * ENTRIES + 16);
     quiesce();
     check_registers(8'h0E);
     if (model.errors_out != 0 || model.skipped != 0)
@@ -981,7 +1005,8 @@ module dsk_tb;
     traffic_on = 1'b1;
     wait_cells(8);
 
-    // Excluded by a write, then rejoined one slice late (plane 2) and one cycle late (plane 3)
+    // Excluded by a write over two passes of the table, then rejoined one slice late (plane 2)
+    // and one cycle late (plane 3)
     for (int plane = 2; plane < PLANES; plane++) begin
       logic [7:0] live;
       live = 8'h0F & ~(8'h01 << plane);
@@ -991,7 +1016,7 @@ module dsk_tb;
       model.set_mode(plane, model.next_seq, MODE_EXCLUDED);
       latency_expect(model.next_seq, 13, 13);
       push_idle(plane, (plane == 2) ? 4 : 1);
-      wait_cells(12);
+      wait_cells(2 * ENTRIES + 12);
       reg_expect(REG_LIVE, 32'(live), "LIVE after the write that excludes the plane");
       model.set_mode(plane, model.last_seq + 1, MODE_UNSURE);
       latency_expect(model.last_seq + 1, -1, -1);
@@ -1528,11 +1553,11 @@ module dsk_tb;
     reg_write(REG_ALARM, 32'h1003);
     reg_write(REG_IRQMASK, 32'h0);
 
-    // Exclusion and rejoin by register writes
+    // Exclusion and rejoin by register writes, with two passes of the excluded table
     model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
     reg_write(REG_LIVE, 32'h0D);
     model.set_mode(1, model.next_seq, MODE_EXCLUDED);
-    wait_cells(8);
+    wait_cells(2 * ENTRIES + 8);
     reg_expect(REG_LIVE, 32'h0D, "LIVE after a write of 0 to plane 1");
     model.set_mode(1, model.last_seq + 1, MODE_UNSURE);
     reg_write(REG_LIVE, 32'h0F);
@@ -1612,7 +1637,7 @@ module dsk_tb;
     reg_write(REG_IRQMASK, 32'h0);
   endtask
 
-  // Silent plane at the end of reset, planes locking at different times
+  // Silent plane at the end of reset, planes locking at different times, lock counting
   task automatic test_acquire();
     power_on_reset();
     silence(2);
@@ -1652,16 +1677,22 @@ module dsk_tb;
     if (model.skipped != 0 || model.rebuilt_max != 0)
       fail("planes locking at different times cost skipped or rebuilt cells");
 
-    // A failed measurement, a stray marker or a new lane offset between good slices
-    // restarts the count of good slices. The plane under test then locks last, and the
-    // first cell follows the first slice it stores.
+    // Lock counting on the plane under test, which locks last, so the first cell follows
+    // the first slice it stores. The slices before the first one seen in full fail their
+    // measurement. The first one is good and the second restarts the count. Its new lane
+    // offset is measured after its word 0 has left, so that slice also has a marker error,
+    // but a stray marker just before word 0 fails the measurement of a good slice.
+    // Every judgement here comes before the next measurement, so the lock slice is exact.
     traffic_on = 1'b1;
-    for (int round = 0; round < 3 * PLANES; round++) begin
+    for (int round = 0; round < 5 * PLANES; round++) begin
       int     plane;
+      int     kind;
       longint release_cycle;
       longint first;
       longint at;
+      longint expected;
       plane = round % PLANES;
+      kind = round / PLANES;
       wait_cells(8);
       core_reset_assert();
       for (int p = 0; p < PLANES; p++)
@@ -1676,29 +1707,42 @@ module dsk_tb;
         first++;
         at += 4;
       end
-      // Slices that may be seen before the first one fail their measurement
       flip(plane, first - 2, 0, 2, 19);
       flip(plane, first - 1, 0, 2, 19);
-      if (round < PLANES) begin
-        latency_expect(0, 13, 13);
-        flip(plane, first + 1, 0, 2, 19);
-      end else if (round < 2 * PLANES) begin
-        latency_expect(0, 13, 13);
-        flip(plane, first + 1, 2, plane, 19);
-      end else begin
-        latency_expect(0, 14, 14);
-        skew_plane = plane;
-        skew_cycle = at + 4;
-      end
+      latency_expect(0, 13, 13);
+      expected = first + 5;
+      case (kind)
+        // Missing marker, extra marker
+        0: flip(plane, first + 1, 0, 2, 19);
+        1: flip(plane, first + 1, 2, plane, 19);
+
+        // Lane 1 late, or early after an idle word that it skips
+        2: begin
+          latency_expect(0, 14, 14);
+          skew_plane = plane;
+          skew_offset = 1;
+          skew_cycle = at + 4;
+        end
+        3: begin
+          idle_before(first + 1, 1);
+          skew_plane = plane;
+          skew_offset = -1;
+          skew_cycle = at + 4;
+        end
+
+        // Stray lane 2 marker on the idle word before a good slice
+        default: begin
+          idle_before(first + 1, 1, plane, 2);
+          expected = first + 4;
+        end
+      endcase
       while (sent_seq[plane] < first + 1)
         @(posedge clk);
       model.alarm_expect[plane] = 1'b0;
       wait_cells(12);
-
-      // The slice that brings the new offset may count as good or not
-      if (model.first_seq != first + 5 && !(round >= 2 * PLANES && model.first_seq == first + 4))
+      if (model.first_seq != expected)
         fail($sformatf("round %0d: first cell after the lock of plane %0d is tag %03h, expected %03h", round,
-                       plane, tag_of(model.first_seq), tag_of(first + 5)));
+                       plane, tag_of(model.first_seq), tag_of(expected)));
     end
     quiesce();
     check_registers(8'h0F);
@@ -1706,7 +1750,7 @@ module dsk_tb;
       set_offsets(p, 0, 0, 0);
   endtask
 
-  // Plane losing lock between a hit and its read
+  // Single marker errors, and a plane losing lock, also between a hit and its read
   task automatic test_lock_loss();
     logic [31:0] rebuilt_before;
     int          caught;
@@ -1714,6 +1758,71 @@ module dsk_tb;
     caught = 0;
     power_on_reset();
     latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(10);
+
+    // One marker error alone keeps the lock, on every plane after 0 to 3 idle words. Only
+    // that slice fails, and a failed parity slice alone is not rebuilt.
+    for (int gap = 0; gap < 4; gap++)
+      for (int plane = 0; plane < PLANES; plane++) begin
+        longint      bad;
+        logic [31:0] rebuilt_now;
+        reg_read(REG_REBUILT, rebuilt_before);
+        if (gap > 0)
+          idle_all(gap);
+        bad = model.next_seq;
+        case ((gap + plane) % 4)
+          0: flip(plane, bad, 0, 1 + plane % 3, 19);
+          1: flip(plane, bad, 1, plane, 19);
+          2: flip(plane, bad, 2, 3 - plane, 19);
+          default: flip(plane, bad, 3, (plane + 1) % 4, 19);
+        endcase
+        wait_output(bad + 2);
+        reg_read(REG_REBUILT, rebuilt_now);
+        if (rebuilt_now != rebuilt_before + ((plane < 3) ? 1 : 0))
+          fail($sformatf("REBUILD_COUNT went from %0d to %0d over one marker error on plane %0d after %0d idle words",
+                         rebuilt_before, rebuilt_now, plane, gap));
+        reg_expect(REG_LIVE, 32'h0F, "LIVE after one marker error");
+      end
+    quiesce();
+    check_registers(8'h0F);
+    if (model.exclusions != 0 || model.skipped != 0 || model.errors_out != 0)
+      fail("one marker error excluded a plane, skipped cells or failed a cell");
+    reg_write(REG_ALARM, 32'h3FFF);
+
+    // Two marker errors in a row on the parity plane lose its lock and flush its table. The
+    // next release waits until the other planes reach the lead level, WINDOW slices on,
+    // where the parity plane is excluded, and the backlog then leaves one edge later.
+    traffic_on = 1'b1;
+    wait_cells(4);
+    idle_all(1);
+    begin
+      longint bad;
+      longint rebuilt_model;
+      bad = model.next_seq;
+      rebuilt_model = model.rebuilt_max;
+      flip(3, bad, 0, 2, 19);
+      flip(3, bad + 1, 2, 1, 19);
+      model.set_mode(3, bad + 2, MODE_EXCLUDED);
+      model.note_exclusion(3);
+      latency_expect(bad + 2, 13 + 4 * WINDOW + 1, 13 + 4 * WINDOW + 1);
+      wait_output(bad + 8, 4 * ENTRIES + 200);
+      quiesce();
+      check_registers(8'h07);
+      if (model.skipped != 0 || model.errors_out != 0 || model.rebuilt_max != rebuilt_model)
+        fail("the loss of lock of the parity plane skipped, failed or rebuilt cells");
+    end
+    reg_write(REG_LIVE, 32'h0F);
+    reg_expect(REG_LIVE, 32'h87, "LIVE with the parity plane waiting to rejoin");
+    model.set_mode(3, model.next_seq, MODE_UNSURE);
+    model.set_mode(3, model.next_seq + 2, MODE_LIVE);
+    latency_expect(model.next_seq, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(10);
+    reg_expect(REG_LIVE, 32'h0F, "LIVE after the parity plane rejoined");
+    quiesce();
+    check_registers(8'h0F);
+
     for (int round = 0; round < 10; round++) begin
       int          lead;
       int          plane;
