@@ -69,6 +69,7 @@ check_all_pins_placed
 set corridor_west [expr {$core_left + 702.83 + 2.0}]
 partial_blockage $corridor_west $parity_y $core_right $core_top 40
 
-# Low-density area beside the slice parity checker, kept for a later change
-# to its alarm
+# Low-density area at the west end of the lane pins, where the lane aligner
+# and the slice parity checker take the lanes in, kept for a later change to
+# the checker's alarm
 partial_blockage 300.0 $core_bottom 380.0 [expr {$core_bottom + 80.0}] 30

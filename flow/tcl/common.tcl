@@ -97,8 +97,27 @@ proc check_all_pins_placed {} {
   }
 }
 
+# A blockage that lets cells fill the given share of its area. Its edges are
+# moved inwards onto the site and row grid, because the legalizer left cells
+# one database unit off the sites along an edge between two sites.
 proc partial_blockage {x1 y1 x2 y2 density} {
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+  lassign [snap_box_inwards [list $x1 $y1 $x2 $y2]] x1 y1 x2 y2
+  create_blockage -region [lmap value [list $x1 $y1 $x2 $y2] { microns $value }] -max_density $density
+}
+
+# A box in um, returned in database units on the site and row grid, inside
+proc snap_box_inwards {box} {
+  set block [ord::get_db_block]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set core  [$block getCoreArea]
+  set sx    [$site getWidth]
+  set sy    [$site getHeight]
+  lassign [lmap value $box { to_dbu $value }] x1 y1 x2 y2
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $sx - 1) / $sx) * $sx}]
+  set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $sy - 1) / $sy) * $sy}]
+  set x2 [expr {[$core xMin] + (($x2 - [$core xMin]) / $sx) * $sx}]
+  set y2 [expr {[$core yMin] + (($y2 - [$core yMin]) / $sy) * $sy}]
+  return [list $x1 $y1 $x2 $y2]
 }
 
 proc net_loads {net} {
@@ -199,16 +218,7 @@ proc pin_centre {inst pin} {
 # no legal cell straddles them.
 proc unit_region {name box patterns} {
   set block [ord::get_db_block]
-  set row   [lindex [$block getRows] 0]
-  set site  [$row getSite]
-  set core  [$block getCoreArea]
-  set sx    [$site getWidth]
-  set sy    [$site getHeight]
-  lassign [lmap value $box { to_dbu $value }] x1 y1 x2 y2
-  set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $sx - 1) / $sx) * $sx}]
-  set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $sy - 1) / $sy) * $sy}]
-  set x2 [expr {[$core xMin] + (($x2 - [$core xMin]) / $sx) * $sx}]
-  set y2 [expr {[$core yMin] + (($y2 - [$core yMin]) / $sy) * $sy}]
+  lassign [snap_box_inwards $box] x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   $region setRegionType INCLUSIVE
