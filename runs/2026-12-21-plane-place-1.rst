@@ -46,13 +46,18 @@ d      64        with buffering   -0.060     -0.324      -0.260     13,723    22
 e      64        sizing only      +0.019     0.000       -0.260     13,699    229,843
 =====  ========  ===============  =========  ==========  =========  ========  ==========
 
-Run a still had a tie cell for every load. Runs d and e use the outline of
-790.08 x 1073.52 um, whose utilization is 54.0% at the start and 57.4% once
-placed and repaired.
+Run a still had a tie cell for every load. Runs d to f use the outline of
+790.08 x 1073.52 um, whose utilization is 54.0% at the start and 57.6% once
+placed and repaired. Run f has the port budgets set from the top's contexts,
+and every port group meets them (lkp_hit is the closest, at +0.144 ns).
 
 The worst setup path of run e runs from the lookup result to the descriptor
 valid bits (u_table.match_first[63] to u_table.valid[1]), through 48 cells
-and 6.64 ns of arrival against 6.66 ns required.
+and 6.64 ns of arrival against 6.66 ns required. That of run f is the
+one-cycle tag lookup itself (u_table.lookup_tag[1] to
+u_table.match_first[27]): 34 cells, of which 28 are logic levels and five
+are fanout buffers on the tag, and 6.58 ns of arrival against 6.58 ns
+required.
 
 3 Hold
 ------

@@ -1,0 +1,22 @@
+stage,level,run,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth,dsk_plane,2026-12-21-plane-floorplan-1 (48 entries),uncommitted,,,,,,162198
+floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (Metal5 over rows),uncommitted,,,,,,
+floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (own tie cells),uncommitted,,,,,,175822
+floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (shared tie cells),uncommitted,,,,,,162476
+synth,dsk_plane,2026-12-21-plane-floorplan-1 (64 entries),37ac1a9,,,,,,208609
+place,dsk_plane,2026-12-21-plane-place-1 a,uncommitted,0.242,0.000,-0.270,,,188681
+place,dsk_plane,2026-12-21-plane-place-1 b,uncommitted,-0.397,-9.008,-0.277,,,175561
+place,dsk_plane,2026-12-21-plane-place-1 c,37ac1a9,0.059,0.000,-0.261,,,180164
+place,dsk_plane,2026-12-21-plane-place-1 d,37ac1a9,-0.060,-0.324,-0.260,,,229975
+place,dsk_plane,2026-12-21-plane-place-1 e,d595a02,0.019,0.000,-0.260,,,229843
+place,dsk_plane,2026-12-21-plane-place-1 f (final budgets),2ab43ad,0.004,0.000,-0.251,,,231307
+place,dsk_top,2026-12-21-top-place-1 a,d595a02,0.122,0.000,0.061,,,101603
+place,dsk_top,2026-12-21-top-place-1 b,b3866c6,0.079,0.000,0.063,,,100714
+place,dsk_top,2026-12-21-top-place-1 c,2ab43ad,-1.070,-8.856,0.060,,,101412
+place,dsk_top,2026-12-21-top-place-1 d,909550c,0.129,0.000,0.060,,,101547
+early,dsk_plane,2026-12-21-early-1,2ab43ad,,,,,,
+early,dsk_top,2026-12-21-early-1,2ab43ad,,,,,,
+place,dsk_plane,2026-12-21-plane-place-2 g (aligner and checker region),909550c,-0.802,-36.746,-0.265,,,
+place,dsk_plane,2026-12-21-plane-place-2 h (checker region),909550c,-1.071,-57.029,-0.257,,,
+place,dsk_plane,2026-12-21-plane-place-2 i (final),a3dfd64,0.050,0.000,-0.268,,,230109
+place,dsk_top,2026-12-21-top-place-1 e (final),a3dfd64,0.111,0.000,0.060,,,100888
