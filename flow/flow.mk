@@ -73,8 +73,8 @@ place-plane: synth-plane
 	$(PLANE_ORFS) place
 	$(PLANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_placed.tcl RUN_LOG_NAME_STEM=3_6_placed_timing
 
-# The views follow the placed partition; place-plane is run first where it
-# is missing, and on its own where the partition has changed
+# The views follow the placed partition. place-plane runs first where the
+# partition is missing, and on its own where it has changed.
 plane-views: $(PLANE_VIEWS)/dsk_plane.lef
 
 $(PLANE_RESULTS)/3_place.odb:

@@ -20,7 +20,7 @@ moved to ENTRIES = 64, and the second synthesis gave the outline now in use::
     Design area 451650 um^2 54% utilization.
 
 The area at floorplan is counted after the synthesis buffers are removed and
-the tie cells are shared, which is 54.0% of a 784.32 x 1065.96 um core in a
+each tie cell serves up to eight loads, which is 54.0% of a 784.32 x 1065.96 um core in a
 790.08 x 1073.52 um die.
 
 2 Power grid

@@ -12,7 +12,7 @@ The target for placement is a setup slack of -0.36 ns or better.
 The stock flow repairs only slew, capacitance and fanout before the clock
 tree, so the first runs left setup to the timing-driven placer. Two runs of
 the same RTL (ENTRIES = 48) gave +0.242 ns and then -0.397 ns, after the tie
-cells were shared, on the one-cycle tag lookup::
+cells each served eight loads, on the one-cycle tag lookup::
 
     Startpoint: u_table.lookup_tag[3]$_DFF_P_
     Endpoint: u_table.match_first[41]$_DFF_P_

@@ -1,7 +1,7 @@
 Plane partition placement, the checker by the south edge
 ========================================================
 
-The plan puts the lane aligner and the slice parity checker along the south
+The specification's floorplan puts the lane aligner and the slice parity checker along the south
 edge, with room beside the checker for a later change to its alarm. Left to
 itself the placer keeps the aligner by the lane pins (its named flops have
 their centroid at 325, 125 um) but spreads the checker's 27 flops over the

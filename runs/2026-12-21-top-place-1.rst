@@ -17,7 +17,7 @@ Each of the runs below stopped, and the fix followed it.
 
       rtl/dsk_sram_2p_256x32.sv:25:3: error: unknown module 'RM_IHPSG13_2P_256x32_c2_bm_bist'
 
-  The top now reads its own units and the shared package and clock gate
+  The top now reads its own units and the common package and clock gate
   wrapper only, and the partition comes from its timing view.
 - Flat synthesis merged the four equal partition reset registers into one
   (u_rst_plane3.released alone was left). dsk_rst_dist is kept as a module

@@ -2,7 +2,7 @@ stage,level,run,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 synth,dsk_plane,2026-12-21-plane-floorplan-1 (48 entries),uncommitted,,,,,,162198
 floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (Metal5 over rows),uncommitted,,,,,,
 floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (own tie cells),uncommitted,,,,,,175822
-floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (shared tie cells),uncommitted,,,,,,162476
+floorplan,dsk_plane,2026-12-21-plane-floorplan-1 (tie cell for eight loads),uncommitted,,,,,,162476
 synth,dsk_plane,2026-12-21-plane-floorplan-1 (64 entries),37ac1a9,,,,,,208609
 place,dsk_plane,2026-12-21-plane-place-1 a,uncommitted,0.242,0.000,-0.270,,,188681
 place,dsk_plane,2026-12-21-plane-place-1 b,uncommitted,-0.397,-9.008,-0.277,,,175561

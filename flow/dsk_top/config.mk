@@ -17,12 +17,13 @@ export PLATFORM        = ihp-sg13g2
 # ------------------------------------------------------------------------------
 
 # The partition is read from its timing view, so its own units are left out
-# of the top's sources and only the shared package and wrappers stay.
+# of the top's sources. Only the package and the clock gate wrapper, which
+# both levels use, stay.
 TOP_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; \
   top = json.load(open("$(PROJECT_ROOT)/designs/dsk_top.json"))["files"]; \
   plane = json.load(open("$(PROJECT_ROOT)/designs/dsk_plane.json"))["files"]; \
-  shared = ["rtl/dsk_pkg.sv", "rtl/dsk_clkgate.sv"]; \
-  print(" ".join(f for f in top if f not in plane or f in shared))'))
+  common = ["rtl/dsk_pkg.sv", "rtl/dsk_clkgate.sv"]; \
+  print(" ".join(f for f in top if f not in plane or f in common))'))
 
 export VERILOG_FILES      = $(TOP_FILES)
 export SYNTH_HDL_FRONTEND = slang

@@ -10,11 +10,11 @@ source $::env(DSK_FLOW)/tcl/scan.tcl
 scan_replace_flops scan_en
 
 # The clock gates are instantiated in the RTL although the platform bars the
-# cell from synthesis; count them so that a loss shows in the log.
+# cell from synthesis. They are counted, so that a loss shows in the log.
 set gates [llength [instances_of_master sg13g2_slgcp_1]]
 utl::info FLW 904 "Clock gates kept from the RTL: $gates"
 
-# Tie cells shared by up to eight loads, grouped in name order so that the
+# Tie cells, each serving up to eight loads, grouped in name order so that the
 # bits of one register share a cell. Every flop has a reset pin, so each flop
 # without a reset would otherwise get a tie cell of its own.
 share_tie_cells sg13g2_tielo 8

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # common.tcl
-# Queries and placement helpers shared by both levels
+# Queries and placement procedures for both levels
 # ------------------------------------------------------------------------------
 
 proc microns {dbu} {

@@ -192,7 +192,7 @@ proc scan_head_net {port} {
 }
 
 # Drive the scan-out port from the chain's last flop. A port buffer, if the
-# flow placed one, is kept and fed from the flop; the tie cell that held the
+# flow placed one, is kept and fed from the flop. The tie cell that held the
 # port low is removed once it drives nothing.
 proc scan_drive_port {port net} {
   set block [ord::get_db_block]
