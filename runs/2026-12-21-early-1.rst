@@ -47,5 +47,16 @@ dsk_top    ERROR (no macro)   PARTIAL, lock, sdc, constrained and
                               exceptions passed (15 exceptions)
 =========  =================  ===================================
 
+4 CI flow
+---------
+
+ci-flow takes the partition from a clean folder through global placement and
+checks it (ci_checks.tcl, then fpcheck) in 5 min 16 s on 8 threads. It passes
+on the committed sources. Two constraint files broken on purpose were seen to
+fail it::
+
+    FAIL constraints: [WARNING STA-0366] port 'no_such_port' not found.
+    FAIL check_setup: Warning: There are 80 input ports missing set_input_delay.
+
 Not checked: everything that only a whole run judges, such as slack,
 reference pins and the mean arrival that the port delays count from.

@@ -20,3 +20,4 @@ place,dsk_plane,2026-12-21-plane-place-2 g (aligner and checker region),909550c,
 place,dsk_plane,2026-12-21-plane-place-2 h (checker region),909550c,-1.071,-57.029,-0.257,,,
 place,dsk_plane,2026-12-21-plane-place-2 i (final),a3dfd64,0.050,0.000,-0.268,,,230109
 place,dsk_top,2026-12-21-top-place-1 e (final),a3dfd64,0.111,0.000,0.060,,,100888
+ci,dsk_plane,2026-12-21-early-1 (ci-flow through global placement),a3dfd64,,,,,,
