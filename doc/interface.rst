@@ -62,7 +62,7 @@ Port                   Dir    Bits    Edge           Description
 =====================  =====  ======  =============  ===========================================
 clk                    in     1       north          core clock, 138.24 MHz
 rst_n                  in     1       north          core reset, active low, asynchronous
-rx0_lane0 .. rx3_lane3 in     16x20   south          plane *p* lane *l* on rx\ *p*\ _lane\ *l*
+rx0_lane0..rx3_lane3   in     16x20   south          plane *p* lane *l* on rx\ *p*\ _lane\ *l*
 cell_data              out    192     north          {slice 2, slice 1, slice 0} of one word
 cell_par               out    24      north          byte parity, same order as cell_data
 cell_tag               out    12      north          tag of the cell, on all four words

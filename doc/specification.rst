@@ -25,8 +25,9 @@ which runs on ``pclk`` at 50 MHz, asynchronous to the core. The process is IHP S
 standard cells and SRAM macros. The port, register and lane formats are given in the interface
 specification (Egress Plane Deskewer Interface).
 
-The main sizes are listed below. ENTRIES is a constant of the package ``dsk_pkg``, set to 64 from the first synthesis (the
-runs record Descriptor Entries from the First Synthesis).
+The main sizes are listed below. ENTRIES is a constant of the package ``dsk_pkg``. It was set
+to 64 from the first synthesis, as the nearest to the planned partition size (run record
+Descriptor Entries from the First Synthesis).
 
 =====================  ========  ===============================================
 Quantity               Value     Note
@@ -308,13 +309,13 @@ following releases stay one edge late until an idle slice, which leaves the wors
 Each partition holds the three SRAMs below, twelve in all. Both ports of each macro are clocked
 by ``clk``.
 
-===================  ===============================  ==============  ============================
-Instance             Macro                            Size (um)       Contents
-===================  ===============================  ==============  ============================
+===================  ===============================  ===============  ===============================
+Instance             Macro                            Size (um)        Contents
+===================  ===============================  ===============  ===============================
 data low             RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  word bits [31:0]
 data high            RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  word bits [63:32]
 parity and status    RM_IHPSG13_2P_256x16_c2_bm_bist  419.95 x 136.97  byte parity [7:0], status [15:8]
-===================  ===============================  ==============  ============================
+===================  ===============================  ===============  ===============================
 
 The address is the slot and the word index. Port A only writes and port B only reads. The BIST
 inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, the bit masks are all ones,
@@ -416,17 +417,17 @@ MX orientations. The partition routes on Metal1 to Metal5.
 The top outline is about 3340 x 1500 um. The partitions stand in one row in plane order from
 west to east with 40 um channels between them. The placements are listed below.
 
-================================  ==============  =========================================
+================================  ===============  ==============================================
 Object                            Lower left (um)  Note
-================================  ==============  =========================================
-PLL keep-out                      0, 0            300 x 300, no cells, no wiring below TopMetal2
-u_plane0                          30, 330         raised above the keep-out
+================================  ===============  ==============================================
+PLL keep-out                      0, 0             300 x 300, no cells, no wiring below TopMetal2
+u_plane0                          30, 330          raised above the keep-out
 u_plane1                          860, 30
 u_plane2                          1690, 30
 u_plane3                          2520, 30
-merge and alignment controller    near x = 2050   strip above planes 1 to 3, under the cell pins
-registers                         east end        beside the APB pins
-================================  ==============  =========================================
+merge and alignment controller    near x = 2050    strip above planes 1 to 3, under the cell pins
+registers                         east end         beside the APB pins
+================================  ===============  ==============================================
 
 Raising plane 0 over the keep-out leaves a strip of about 345 um above planes 1 to 3 for the top
 logic and the horizontal run of the read buses. The north pin windows of the four planes lie at

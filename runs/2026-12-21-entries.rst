@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Descriptor Entries from the First Synthesis
-==========================================
+===========================================
 
 The partition was synthesized with Yosys (read_slang, flattened, dfflibmap and abc against the
 typical IHP SG13G2 Liberty, SRAMs as black boxes) at the planned 48 entries and again at 64,
