@@ -512,24 +512,29 @@ is the final check.
 -----------
 
 The rules of sections 2.4 to 2.7 were model-checked with two Murphi models before the RTL of the
-descriptor table and the alignment controller was written. ``make model`` runs both with rumur,
-outside CI. They are kept at the smallest sizes at which requests collide, listed below.
+descriptor table and the alignment controller was written, and again after the changes that
+the checks called for. ``make model`` runs both with rumur, outside CI. They are kept at the
+smallest sizes at which requests collide, and both hold as many entries as slots, as the design
+does. They are listed below.
 
-==================  =======================================  ============================================
-Model               Scope                                    Scaled sizes
-==================  =======================================  ============================================
-``dsk_messages``    four planes and the controller, in       ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags
-                    slice steps: arrival, lookup, hit,       modulo 16, two faults a run
-                    release, flush, exclusion, rejoin,
-                    resync, stop, lost tag, parity
-                    replacement, loss of lock
-``dsk_pipeline``    one partition's table, lookup, read      ENTRIES 4, LEAD_LEVEL 2, WINDOW 1, one
-                    control and the controller's release     abstract peer plane, one fault a run
-                    loop, cycle by cycle
-==================  =======================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Model
+     - Scope
+     - Scaled sizes
+   * - ``dsk_messages``
+     - four planes and the controller, in slice steps: arrival, lookup, hit, release, flush,
+       exclusion, rejoin, resync, stop, lost tag, parity replacement, loss of lock
+     - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags modulo 16, two faults a run (three by hand)
+   * - ``dsk_pipeline``
+     - one partition's table, lookup, read control and SRAM words, with the controller's
+       release loop, spacing counter and the rejoin of that plane, cycle by cycle
+     - ENTRIES 4, LEAD_LEVEL 2, WINDOW 1, tags modulo 32, one fault a run (two by hand)
 
 Both check ownership (no slot is written while a descriptor holds it or a good read of it is in
-progress, and no SRAM address is read and written in one cycle), data (a read without ``rd_err``
+progress, and no SRAM word is read in the cycle it is written), data (a read without ``rd_err``
 returns the released cell), order (cells leave in tag order, each at most once, with skips only
 at an acquisition) and deadlock (once faults stop and traffic runs at full rate, a release comes
 within ten slices and a rejoin completes within ten slices). The pipeline model also checks the
@@ -539,30 +544,43 @@ release spacing and that a plane lagging by at most the window is never excluded
 -------------
 
 The rules as first written failed in the cases below. Each fix is part of sections 2.4 to 2.7,
-and each case is a directed bench case.
+and each case is a directed case of the testbench.
 
-===  ================================================================  ====================================
-No.  Counterexample                                                    Fix
-===  ================================================================  ====================================
-M1   After reset with the source idle, a plane beyond the window       majority rule in the acquisition
-     reached ``lead`` while the aligned planes had no head, and the    (rule 2c)
-     aligned planes were excluded.
-M2   A rejoin checked only at decision edges never got a cycle at     rejoin checked in every aligned
-     full rate, and a plane trailing by one cycle was always pruned    cycle, beside the release
-     before the next decision edge.
-M3   A plane made live when no plane was live brought in a table       second flush on that edge
-     that filled while nothing pruned it, and its backlog never
-     drained.
-M4   A plane early by more than the window, rejoined, joined with a    join only while ``lead`` is low; a
-     full table, and at ENTRIES = SLOTS each release read its oldest   read is good only if its entry is
-     slot in the cycles in which the next slice rewrote it.            not evicted on the same edge
-M5   A read that was not good after a tag-parity replacement used a    port B is enabled only for a good
-     stale address, which could be the slot being written.             read
-===  ================================================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - No.
+     - Counterexample
+     - Fix
+   * - M1
+     - After reset with the source idle, a plane beyond the window reached ``lead`` while the
+       aligned planes had no head, and the aligned planes were excluded.
+     - majority rule in the acquisition (rule 2c)
+   * - M2
+     - A rejoin checked only at decision edges never got a cycle at full rate, and a plane
+       trailing by one cycle was always pruned before the next decision edge.
+     - rejoin checked in every aligned cycle, beside the release
+   * - M3
+     - A plane made live when no plane was live brought in a table that filled while nothing
+       pruned it, and its backlog never drained.
+     - second flush on that edge
+   * - M4
+     - A plane early by more than the window, rejoined, joined with a full table, and at
+       ENTRIES = SLOTS each release read its oldest slot in the cycles in which the next slice
+       rewrote it.
+     - join only while ``lead`` is low, and a read is good only if its entry is not evicted on
+       the same edge (either alone closes the case at the cycle level)
+   * - M5
+     - A read that was not good after a tag-parity replacement used a stale address, which
+       could be the slot being written.
+     - port B is enabled only for a good read
 
 Writing the models settled the points below, which the RTL follows. A descriptor write wins
-over a free of the same entry on one edge. The in-place reacquisition of rule 3c needs at least
-one live plane. A write of 0 to the live bit of a rejoining plane cancels the rejoin.
+over a free of the same entry on one edge. The in-place reacquisition of rule 3c needs a live
+plane that misses. A write of 0 to the live bit of a rejoining plane cancels the rejoin. The
+second check also found the two rejoin limits of section 2.7, which cost redundancy until an
+idle slice but never data.
 
 10.3 Limits
 -----------
@@ -572,5 +590,8 @@ lock is a flush), the merge and the cell data, the registers and APB, and byte p
 marker errors except through the error flag. Its tags wrap at 16, so the order check lapses after
 six steps without a release, and progress is required only with at most one fault. With two
 faults the controller can be left with only stopped planes live, and it then waits for software.
-The pipeline model leaves out rejoin, resync, register writes, loss of lock, lane skew within a
-plane and more than two planes, and runs one fault in ``make model``.
+The pipeline model leaves out resync, loss of lock, lane skew within a plane, faults and reads of
+the other planes (one abstract peer stands for one or three of them), and the merge. Register
+writes reach only the modelled plane. Delays beyond the window are run only with a source that
+never pauses. The rejoin limits of section 2.7 were shown in variants of the models, which are
+not part of ``make model``.
