@@ -194,7 +194,9 @@ loss of lock between hit and ``rd_req``              as the flush case
 ``rd_req`` with no hit                               four words with ``rd_vld`` and ``rd_err``, nothing freed
 resync request and a release in one cycle            the resync wins, no release; a release in an earlier
                                                      cycle completes, its reads are good
-rejoin write of LIVE and a controller exclusion      the controller's decision is applied first, then the write
+LIVE write and a controller exclusion in one cycle   the write is judged against the mask before the exclusion:
+                                                     a 1 to the plane being excluded has no effect, a 0 leaves
+                                                     it excluded
 APB access while the core is in reset                ``pslverr`` at once, nothing carried out
 APB access waiting when the core reset asserts       ``pslverr``, not carried out
 APB access starting just after ``rst_n`` rises       completes normally, or ends with ``pslverr`` and is not

@@ -1,6 +1,11 @@
 include = "signoff/dsk_plane.limits.toml"
 design = "designs/dsk_plane.json"
 
+[files]
+synth = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/base/1_2_yosys.v"
+odb = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/base/6_final.odb"
+gds = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsk_plane_func.sdc"]

@@ -1,6 +1,11 @@
 include = "signoff/dsk_top.limits.toml"
 design = "designs/dsk_top.json"
 
+[files]
+synth = "build/flow/dsk_top/results/ihp-sg13g2/dsk_top/base/1_2_yosys.v"
+odb = "build/flow/dsk_top/results/ihp-sg13g2/dsk_top/base/6_final.odb"
+gds = "build/flow/dsk_top/results/ihp-sg13g2/dsk_top/base/6_final.gds"
+
 [vars]
 plane_views = "build/flow/dsk_plane/views"
 plane_gds = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/base/6_final.gds"
