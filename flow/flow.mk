@@ -31,24 +31,34 @@ TOP_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_top/config.mk WORK_HOME
 # Abstract of the placed partition, one corner in each session
 PLANE_VIEWS = $(FLOW_BUILD)/dsk_plane/views
 
-# ORFS tracks the RTL but not these scripts, so a stage whose scripts changed
-# is removed before make runs, and everything after it is rebuilt.
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a new checkout dates every file anew while build/ may be kept. Each
+# result keeps the hash of its inputs beside it. Inputs whose hash still
+# matches are dated back, so that ORFS's own date rules leave the stage alone;
+# otherwise the result is removed, and ORFS rebuilds it and every later stage.
 define redo_if_changed
-	@for input in $(2); do \
-	  if [ -e $(1) ] && [ $$input -nt $(1) ]; then \
-	    echo "$$input changed, $(notdir $(1)) is rebuilt"; rm -f $(1); break; \
-	  fi; \
-	done
+	@stamp=$(1).inputs; \
+	sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	if [ -e $(1) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
+	  touch -d @1 $(2); \
+	elif [ -e $(1) ]; then \
+	  echo "inputs of $(notdir $(1)) changed, it is rebuilt"; rm -f $(1); \
+	fi; \
+	mkdir -p $(dir $(1)); echo $$sum > $$stamp
 endef
 
-PLANE_SYNTH_INPUTS = $(FLOW_DIR)/dsk_plane/config.mk $(FLOW_DIR)/dsk_plane/setup.tcl $(FLOW_DIR)/tcl/scan.tcl \
+json_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/$(1).json"))["files"]))'))
+
+PLANE_SYNTH_INPUTS = $(call json_files,dsk_plane) $(PROJECT_ROOT)/designs/dsk_plane.json \
+                     $(FLOW_DIR)/dsk_plane/config.mk $(FLOW_DIR)/dsk_plane/setup.tcl $(FLOW_DIR)/tcl/scan.tcl \
                      $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_plane_func.sdc
 PLANE_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_plane/floorplan.tcl $(FLOW_DIR)/dsk_plane/rows.tcl \
                          $(FLOW_DIR)/dsk_plane/pdn.tcl $(FLOW_DIR)/tcl/tracks.tcl $(FLOW_DIR)/tcl/routing_layers.tcl
 PLANE_PLACE_INPUTS = $(FLOW_DIR)/dsk_plane/chains.tcl
 PLANE_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
 
-TOP_SYNTH_INPUTS = $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
+TOP_SYNTH_INPUTS = $(call json_files,dsk_top) $(PROJECT_ROOT)/designs/dsk_top.json \
+                   $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
                    $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
 TOP_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_top/floorplan.tcl $(FLOW_DIR)/dsk_top/rows.tcl \
                        $(FLOW_DIR)/dsk_top/pdn.tcl $(FLOW_DIR)/tcl/tracks.tcl $(FLOW_DIR)/tcl/routing_layers.tcl
