@@ -41,9 +41,13 @@ coverage and mutants, the four-state reset simulation, constraints for both mode
 and both levels placed on the designed floorplan with the partition's budgets derived from the
 placed top.
 
-Open: scan chain stitching, clock trees, routing, GDS, the whole `signoff run` at both levels,
-flat timing across the levels, and the own checks of the lookup path, channel widths and summed
-IR drop. Two mutants survive: a stuck bit of the SRAM word status, which the datapath never
+Open: clock trees, routing, GDS, the whole `signoff run` at both levels, flat timing across the
+levels, and the own checks of the lookup path, channel widths, summed IR drop and scan shift.
+The partition's hold at the fast corner (-0.268 ns on the SRAM write pins) is not repaired yet.
+The one-cycle tag lookup is the tightest path of the partition (+0.05 ns at placement). The room
+kept for the later alarm change is a low-density area at the west end of the lane pins, not yet
+beside the parity checker's own cells. A rejoin waits for idle slices when the live planes carry
+a backlog near the window (specification section 2.7). Two mutants survive: a stuck bit of the SRAM word status, which the datapath never
 reads and no port can show, and the top bit of the 32-bit cell counter, which needs 2^31 cells.
 
 ## Layout
