@@ -8,7 +8,7 @@ Egress Plane Deskewer Design Review
 The plan was reviewed against the requirements by working concrete cases through it. Each
 finding is listed below with its failing case, its severity, the fix taken into the
 specification and the bench run, assertion or flow run that covers it. Bench runs are named
-by their ``+test`` argument.
+by their ``+test`` argument. Runs marked "to be run" belong to stages after placement.
 
 .. list-table::
    :header-rows: 1
@@ -75,17 +75,17 @@ by their ``+test`` argument.
      - Scan shift pulsed the partitions' reset through the distribution register.
      - serious
      - Reset bypass from the pins in ``test_mode``.
-     - scan shift simulation (with the stitched chains)
+     - scan shift simulation through the stitched chains (to be run)
    * - 11
      - ``scan_en`` and ``test_mode`` were registered at the partition pins.
      - moderate
      - Both go straight to their loads.
-     - floorplan and scan check, scan shift simulation
+     - floorplan and scan check (in CI), scan shift simulation (to be run)
    * - 12
      - Most north pins lay over the north data SRAM, where Metal1 to Metal4 are blocked.
      - serious
      - Every north pin lies within the corridor, x = 715 to 785 um.
-     - floorplan check, partition global route
+     - floorplan check (in CI), partition global route (to be run)
    * - 13
      - Three cycles of lane skew took the latency to 17.
      - serious
@@ -95,7 +95,8 @@ by their ``+test`` argument.
      - The SRAM write-data hold was understated.
      - minor
      - Figure corrected to 1.05 ns, delay cells planned in the pin channels.
-     - partition hold at the fast and slow corners, routed sign-off run
+     - partition hold at the fast and slow corners in the routed sign-off run (to be run;
+       placed hold is -0.268 ns before repair)
    * - 15
      - The APB port count was 82, not 83.
      - minor
