@@ -46,6 +46,7 @@ include flow/flow.mk
 # ci-early runs the partition through global placement first (ci-flow)
 ci: test xcheck
 	$(MAKE) ci-early
+	scripts/scanshift $(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) fpcheck-bad
 
 clean:

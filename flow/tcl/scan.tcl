@@ -208,12 +208,21 @@ proc scan_drive_port {port net} {
     $bterm disconnect
     $bterm connect $net
   }
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+  if {$old eq "NULL"} {
+    return
+  }
+  if {[llength [$old getBTerms]] == 0 && [llength [net_loads $old]] == 0} {
     set driver [net_driver $old]
-    if {[llength [net_loads $old]] == 0} {
-      if {$driver ne ""} { odb::dbInst_destroy [$driver getInst] }
-      odb::dbNet_destroy $old
-    }
+    if {$driver ne ""} { odb::dbInst_destroy [$driver getInst] }
+    odb::dbNet_destroy $old
+    return
+  }
+
+  # A tie net that keeps other loads must not keep the name of a port that
+  # has left it, or the written netlist drives that port twice.
+  set named [$block findBTerm [$old getName]]
+  if {$named ne "NULL" && [$named getNet] ne $old} {
+    $old rename "[string map {\[ _ \] {}} [$old getName]]_tie"
   }
 }
 
