@@ -21,4 +21,4 @@ place,dsk_plane,2026-12-21-plane-place-2 h (checker region),909550c,-1.071,-57.0
 place,dsk_plane,2026-12-21-plane-place-2 i (final),a3dfd64,0.050,0.000,-0.268,,,230109
 place,dsk_top,2026-12-21-top-place-1 e (final),a3dfd64,0.111,0.000,0.060,,,100888
 ci,dsk_plane,2026-12-21-early-1 (ci-flow through global placement),a3dfd64,,,,,,
-place,dsk_plane,2026-12-21-scanshift-1 (tie net renamed),08e7775,0.050,0.000,-0.268,,,230109
+place,dsk_plane,2026-12-21-scanshift-1 (tie net renamed),64aff77,0.050,0.000,-0.268,,,230109
