@@ -38,11 +38,13 @@ placement and on ideal clocks, so they are estimates until the routed sign-off r
 Closed: the specification and interface, the protocol model check (`make model`), the RTL of
 both levels at full size with ENTRIES = 64, the top-level testbench (twelve runs, all passing),
 coverage and mutants, the four-state reset simulation, constraints for both modes at both levels,
-and both levels placed on the designed floorplan with the partition's budgets derived from the
-placed top.
+both levels placed on the designed floorplan with the partition's budgets derived from the
+placed top, and the partition's two scan chains of 981 flops shifted through in simulation
+(runs/2026-12-21-scanshift-1.rst).
 
 Open: clock trees, routing, GDS, the whole `signoff run` at both levels, flat timing across the
-levels, and the own checks of the lookup path, channel widths, summed IR drop and scan shift.
+levels, the own checks of the lookup path, channel widths and summed IR drop, and a scan shift
+through the top's chains.
 The partition's hold at the fast corner (-0.268 ns on the SRAM write pins) is not repaired yet.
 The one-cycle tag lookup is the tightest path of the partition (+0.05 ns at placement). The room
 kept for the later alarm change is a low-density area at the west end of the lane pins, not yet
@@ -77,6 +79,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make coverage` | line and branch coverage of the bench |
 | `make model` | both protocol models (outside CI, a few minutes) |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make scanshift` | scan shift through both chains of the placed partition |
 | `make place-plane`, `make place-top` | partition and top through detailed placement |
 | `make ci` | what CI runs |
 
