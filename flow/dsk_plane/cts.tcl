@@ -9,11 +9,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Setup first, then hold, which includes the SRAM write pins that need
-# delay cells in the pin channel
-repair_timing_helper -setup
+# Setup without the buffering moves, which strung sixteen single buffers into
+# the table's valid logic and left it at -0.22 ns. Hold follows, and includes
+# the SRAM write pins that need delay cells in the pin channel.
+set setup_moves "unbuffer,sizeup,swap,clone,split"
+repair_timing_helper -setup -sequence $setup_moves
 repair_timing_helper -hold
 
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Legalization moves repair cells by up to 120 um, so setup is sized once more
+# on the legal placement
+repair_timing_helper -setup -sequence "sizeup,swap"
 detailed_placement
 global_connect
 estimate_parasitics -placement
