@@ -22,3 +22,13 @@ place,dsk_plane,2026-12-21-plane-place-2 i (final),a3dfd64,0.050,0.000,-0.268,,,
 place,dsk_top,2026-12-21-top-place-1 e (final),a3dfd64,0.111,0.000,0.060,,,100888
 ci,dsk_plane,2026-12-21-early-1 (ci-flow through global placement),a3dfd64,,,,,,
 place,dsk_plane,2026-12-21-scanshift-1 (tie net renamed),64aff77,0.050,0.000,-0.268,,,230109
+cts,dsk_plane,2026-12-21-plane-cts-grt-1 a (hooks as found),77e2b1f,-0.021,-0.175,0.050,,,
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 a (hooks as found),77e2b1f,,,,1775,,
+cts,dsk_plane,2026-12-21-plane-cts-grt-1 b (Metal5 0.05; 7 cells out of the channel),uncommitted,-0.216,-0.669,0.031,,,
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 b (Metal5 0.05; 7 cells out of the channel),uncommitted,,,,1546,,
+cts,dsk_plane,2026-12-21-plane-cts-grt-1 c (crossing count rule; 13 cells),uncommitted,-0.216,-0.669,0.031,,,
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 c (crossing count rule; 13 cells),uncommitted,,,,1431,,
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 d (neutral moves too; 354 cells),uncommitted,,,,5225,,
+cts,dsk_plane,2026-12-21-plane-cts-grt-1 e (final),e9d5de5,-0.001,-0.001,0.031,,,262658
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 e (final; congestion allowed; unrepaired),e9d5de5,-0.959,-57.327,-0.280,1509,,262658
+grt,dsk_plane,2026-12-21-plane-cts-grt-1 f (SRAM tie loads by position),uncommitted,-1.110,-61.724,-0.129,1501,,262658
