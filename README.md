@@ -49,7 +49,10 @@ The partition's hold at the fast corner (-0.268 ns on the SRAM write pins) is no
 The one-cycle tag lookup is the tightest path of the partition (+0.05 ns at placement). The room
 kept for the later alarm change is a low-density area at the west end of the lane pins, not yet
 beside the parity checker's own cells. A rejoin waits for idle slices when the live planes carry
-a backlog near the window (specification section 2.7). Two mutants survive: a stuck bit of the SRAM word status, which the datapath never
+a backlog near the window (specification section 2.7). A first clock tree and global route of
+the partition (runs/2026-12-21-plane-cts-grt-1.rst) met setup and hold after the tree, with
+167 delay cells on the SRAM inputs, but global routing overflowed where 227 nets leave the SRAM
+pin channel through its east end, so the channel or its registers must change before routing. Two mutants survive: a stuck bit of the SRAM word status, which the datapath never
 reads and no port can show, and the top bit of the 32-bit cell counter, which needs 2^31 cells.
 
 ## Layout
