@@ -14,13 +14,31 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Hooks are sourced inside a procedure, so the bounds are global. The channel
-# reaches 2 um into both SRAMs, where their pins lie.
-set ::stack_east     705.71
-set ::stack_bottom   594.83
-set ::channel_bottom 870.77
-set ::channel_top    934.77
-set corridor_x       712.0
+# Hooks are sourced inside a procedure, so the bounds are global. They are
+# taken from the placed SRAMs. The channel reaches 2 um into both data SRAMs,
+# where their pins lie.
+proc sram_boxes {master} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }]
+  }
+  return [lsort -real -index 1 $boxes]
+}
+
+set ::dbu $dbu
+set data   [sram_boxes RM_IHPSG13_2P_256x32_c2_bm_bist]
+set parity [sram_boxes RM_IHPSG13_2P_256x16_c2_bm_bist]
+if {[llength $data] != 2 || [llength $parity] != 1} {
+  utl::error FLW 952 "Expected two data SRAMs and one parity SRAM"
+}
+set ::stack_east     [lindex $data 0 2]
+set ::stack_bottom   [lindex $parity 0 1]
+set ::channel_bottom [expr {[lindex $data 0 3] - 2.0}]
+set ::channel_top    [expr {[lindex $data 1 1] + 2.0}]
+set corridor_x       [expr {$::stack_east + 6.0}]
+utl::info FLW 953 [format "Pin channel from %.2f to %.2f um, east end at %.2f um" $::channel_bottom $::channel_top $::stack_east]
 
 proc in_channel {x y} {
   return [expr {$x < $::stack_east && $y > $::channel_bottom && $y < $::channel_top}]

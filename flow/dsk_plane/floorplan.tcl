@@ -19,15 +19,19 @@ if {[llength $data] != 2 || [llength $parity] != 1} {
   utl::error FLW 910 "Expected two data SRAMs and one parity SRAM, found [llength $data] and [llength $parity]"
 }
 
-set sram_height 136.97
-set channel     60.0
-set stack_gap   4.0
+set data_master   [[$block findInst [lindex $data 0]] getMaster]
+set parity_master [[$block findInst $parity] getMaster]
+set data_width    [microns [$data_master getWidth]]
+set data_height   [microns [$data_master getHeight]]
+set parity_height [microns [$parity_master getHeight]]
+set channel       60.0
+set stack_gap     4.0
 
 # The two data SRAMs face each other across the pin channel, which holds their
 # write and read registers. The parity SRAM below them faces the logic.
-set north_y  [expr {$core_top - $sram_height}]
-set south_y  [expr {$north_y - $channel - $sram_height}]
-set parity_y [expr {$south_y - $stack_gap - $sram_height}]
+set north_y  [expr {$core_top - $data_height}]
+set south_y  [expr {$north_y - $channel - $data_height}]
+set parity_y [expr {$south_y - $stack_gap - $parity_height}]
 
 place_sram [lindex $data 0] $core_left $north_y  R0
 place_sram [lindex $data 1] $core_left $south_y  MX
@@ -66,7 +70,7 @@ check_all_pins_placed
 
 # The corridor carries the read buses and the lookup nets to the north pins,
 # so cells there are kept sparse.
-set corridor_west [expr {$core_left + 702.83 + 2.0}]
+set corridor_west [expr {$core_left + $data_width + 2.0}]
 partial_blockage $corridor_west $parity_y $core_right $core_top 40
 
 # Low-density area at the west end of the lane pins, where the lane aligner
