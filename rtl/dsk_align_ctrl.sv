@@ -180,9 +180,10 @@ module dsk_align_ctrl
   // A rejoining plane is flushed and waits four edges before its head is used.
   // While aligned it joins on any edge, beside a release or not, and is not
   // part of a release on the edge it joins. It never joins with lead high,
-  // because a full table would put its oldest slot under the next write. When no plane is live it joins at
-  // once and is flushed again, so that acquisition starts from fresh
-  // descriptors and not from a table that filled while it waited unpruned.
+  // because a full table would put its oldest slot under the next write. When
+  // no plane is live it joins at once and is flushed again, so that
+  // acquisition starts from fresh descriptors and not from a table that
+  // filled while it waited unpruned.
   logic [1:0]        rejoin_wait [PLANES];
   logic [PLANES-1:0] rejoin_ready;
   logic [PLANES-1:0] rejoin_start;
