@@ -19,7 +19,7 @@ placement and on ideal clocks, so they are estimates until the routed sign-off r
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cell throughput | at most 4.0 cycles per cell | 4.0 | `make bench` (sign-off bench, `+test=workload`), commit 057bad8 |
+| Cell throughput | at most 4.0 cycles per cell | 4.0 | `make bench` (sign-off bench, `+test=workload`) in the CI run of commit eeffc5e |
 | Latency, aligned lanes and planes | at most 16 cycles | 13 | same run |
 | Latency, worst lane skew | at most 16 cycles | 15 | same run, `+test=lanes` |
 | Partition utilization at the start | 54% | 54.0% | runs/2026-12-21-plane-floorplan-1.rst, commit 37ac1a9 |
@@ -30,8 +30,8 @@ placement and on ideal clocks, so they are estimates until the routed sign-off r
 | Setup and hold with extracted parasitics, both modes | no negative slack | not run | |
 | Static IR drop | 1.5% per level, 3% in all | not run | |
 | Channels between partitions | at most 40 um | 40 um as placed, own check not written yet | runs/2026-12-21-top-place-1.rst |
-| Coverage | 90% of lines and branches | 100% and 100% | `make coverage`, commit 057bad8 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make mutants`, commit 057bad8 |
+| Coverage | 90% of lines and branches | 100% and 100% (535 lines, 208 branches) | `make coverage`, commit 58700e7 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make mutants` in the CI run of commit eeffc5e |
 
 ## Status
 
