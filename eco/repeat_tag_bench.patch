@@ -79,7 +79,7 @@ index 4aeddb4..05c075f 100644
  
  endpackage
 diff --git a/tb/dsk_tb.sv b/tb/dsk_tb.sv
-index 6664b13..cd86127 100644
+index 6664b13..4d400e1 100644
 --- a/tb/dsk_tb.sv
 +++ b/tb/dsk_tb.sv
 @@ -102,6 +102,13 @@ module dsk_tb;
@@ -134,7 +134,31 @@ index 6664b13..cd86127 100644
        gen_word[plane] = (w == 3) ? -1 : w + 1;
      end else if (gen_idle[plane] > 0) begin
        if (gen_idle_len[plane] - gen_idle[plane] == gen_mark_at[plane])
-@@ -812,7 +829,7 @@ module dsk_tb;
+@@ -608,6 +625,23 @@ module dsk_tb;
+       push_idle(p, cycles);
+   endfunction
+ 
++  // Slices of new cells on every plane, with the source otherwise stopped
++  function automatic void queue_cells(int count);
++    repeat (count) begin
++      dsk_cell entry;
++      entry = model.new_cell();
++      for (int p = 0; p < PLANES; p++) begin
++        item_t item;
++        item.kind = ITEM_SLICE;
++        item.seq = entry.seq;
++        item.cycles = 4;
++        item.mark_at = -1;
++        item.mark_lane = 0;
++        plane_queue[p].push_back(item);
++      end
++    end
++  endfunction
++
+   // Idle words on every plane ahead of a queued slice, the last one with an optional stray marker
+   function automatic void idle_before(longint seq, int cycles, int mark_plane = -1, int mark_lane = 0);
+     for (int p = 0; p < PLANES; p++) begin
+@@ -812,7 +846,7 @@ module dsk_tb;
      reg_expect(REG_ALARM, 32'(model.alarm_expect), "ALARM");
      reg_expect(REG_LIVE, 32'(live), "LIVE");
      if (model.have_last)
@@ -143,7 +167,96 @@ index 6664b13..cd86127 100644
    endtask
  
    // ===========================================================================
-@@ -2202,6 +2219,204 @@ module dsk_tb;
+@@ -1618,6 +1652,46 @@ module dsk_tb;
+     test_mode = 1'b0;
+   endtask
+ 
++  // Core reset pulses between two clock edges, one in each cycle of a LIVE write, in both
++  // modes. A write answered with pslverr must leave LIVE at its reset value, and so must a
++  // pulse that lands just after the core has taken the write. Only in test mode does the
++  // pulse reach the registers without the synchronizer's two edges.
++  task automatic test_reset_pulse();
++    quiesce();
++    for (int mode = 0; mode < 2; mode++)
++      for (int delay = 0; delay < 12; delay++) begin
++        logic [31:0] data;
++        logic [31:0] live;
++        bit          err;
++        test_mode = mode[0];
++        fork
++          apb_access(1'b1, REG_LIVE, 32'h07, 1'b0, data, err);
++          begin
++            @(negedge pclk);
++            repeat (delay) @(posedge clk);
++            #1;
++            rst_n = 1'b0;
++            core_reset_hit = 1'b1;
++            model.restart(cyc);
++            #1;
++            rst_n = 1'b1;
++            model.set_epoch(cyc);
++          end
++        join
++        clk_cycles(12);
++        reg_read(REG_LIVE, live);
++        if (live !== 32'h0F && (err || live !== 32'h07))
++          fail($sformatf("LIVE reads %08h after a write of 07 with pslverr %0d and a reset pulse %0d cycles in (test_mode %0d)",
++                         live, err, delay, mode));
++
++        core_reset_assert();
++        clk_cycles(6);
++        core_reset_release();
++        clk_cycles(12);
++      end
++    test_mode = 1'b0;
++  endtask
++
+   // APB reset alone in mid-traffic, and during a register write
+   task automatic test_apb_reset();
+     logic [31:0] data;
+@@ -1897,6 +1971,41 @@ module dsk_tb;
+     reg_write(REG_IRQMASK, 32'h0);
+   endtask
+ 
++  // Full tables beside an idle source. Only the word 0 of a new slice evicts.
++  task automatic test_table_full();
++    quiesce();
++    core_reset_assert();
++    clk_cycles(6);
++    core_reset_release();
++    clk_cycles(12);
++
++    // Nothing prunes or reads with every plane excluded. Two slices lock and the next ENTRIES
++    // fill the table.
++    reg_write(REG_LIVE, 32'h00);
++    queue_cells(2 + ENTRIES);
++    while (!source_idle())
++      @(posedge clk);
++    clk_cycles(32);
++    reg_expect(REG_ALARM, 32'h0, "ALARM drop bits with full tables and an idle source", 32'h00F0);
++
++    // One slice more evicts on every plane
++    queue_cells(1);
++    while (!source_idle())
++      @(posedge clk);
++    clk_cycles(8);
++    model.alarm_expect[7:4] = 4'hF;
++    reg_expect(REG_ALARM, 32'h00F0, "ALARM drop bits after one slice more on full tables", 32'h00F0);
++
++    core_reset_assert();
++    clk_cycles(6);
++    core_reset_release();
++    latency_expect(0, 13, 13);
++    traffic_on = 1'b1;
++    wait_cells(12);
++    quiesce();
++    check_registers(8'h0F);
++  endtask
++
+   // Silent plane at the end of reset, planes locking at different times, lock counting
+   task automatic test_acquire();
+     power_on_reset();
+@@ -2202,6 +2311,204 @@ module dsk_tb;
      check_registers(8'h0F);
    endtask
  
@@ -348,17 +461,22 @@ index 6664b13..cd86127 100644
    // ===========================================================================
    // Main
    // ===========================================================================
-@@ -2221,17 +2436,24 @@ module dsk_tb;
+@@ -2221,17 +2528,28 @@ module dsk_tb;
        "rejoin":      test_rejoin();
        "faults":      test_faults();
        "word_status": test_word_status();
 -      "core_reset":  test_core_reset();
 +      "core_reset":  begin
 +        test_core_reset();
++        test_reset_pulse();
 +        test_repeat_reset();
 +      end
        "apb_reset":   test_apb_reset();
-       "registers":   test_registers();
+-      "registers":   test_registers();
++      "registers":   begin
++        test_registers();
++        test_table_full();
++      end
        "acquire":     test_acquire();
 -      "lock_loss":   test_lock_loss();
 +      "lock_loss":   begin
