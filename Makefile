@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 BUILD   := build
 SIGNOFF := signoff
 
-.PHONY: all test bench mutants coverage model xcheck ci clean
+.PHONY: all test bench mutants coverage model xcheck xcheck-eco ci clean
 
 all: test
 
@@ -32,6 +32,9 @@ model:
 
 xcheck:
 	scripts/xcheck.sh
+
+xcheck-eco: eco-src
+	XCHECK_OUT=$(CURDIR)/$(BUILD)/model/xcheck-eco scripts/xcheck.sh $(ECO_SRC)/designs/dsk_top.json
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -63,9 +66,9 @@ clean:
 # Sign-off of both levels
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-plane signoff-top
+.PHONY: signoff signoff-steps signoff-plane signoff-top
 
-SIGNOFF_JOBS  ?= 8
+SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?= --record
 
 # A verdict other than SIGNOFF PASS fails the target, the open one too
@@ -74,24 +77,43 @@ signoff-plane signoff-top: signoff-%:
 	$(SIGNOFF) run signoff/dsk_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/checks/signoff_$*.log
 	@tail -1 $(BUILD)/checks/signoff_$*.log | grep -q "^SIGNOFF PASS"
 
-# Both levels to their repaired GDS, then sign-off of each and every own
-# check. The checks all run even when one fails, and the target fails at the
-# end if any did. The top's run needs the partition's, which says PASS.
+SIGNOFF_FROZEN_STEPS = signoff-plane signoff-top scanshift scanshift-top xcheck fpcheck-final \
+                       lookup-check ir-sum-check flat-timing
+SIGNOFF_ECO_STEPS    = eco-bench eco-coverage eco-mutants signoff-plane-eco signoff-top-eco scanshift-eco \
+                       scanshift-top-eco xcheck-eco fpcheck-eco lookup-check-eco ir-sum-check-eco flat-timing-eco
+
+# Both levels to their repaired GDS, the ECO on the routed partition and the
+# top built again on its views, then every sign-off configuration and own
+# check. The frozen design and the ECO are judged side by side, to keep the
+# two top DRC runs of about 2.5 h each from running one after the other.
+# Every step runs even when one fails, and the target fails at the end.
 signoff:
 	$(MAKE) plane-views
 	$(MAKE) repair-top
+	$(MAKE) eco-plane
+	$(MAKE) eco-top
+	@mkdir -p $(BUILD)/checks
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_FROZEN_STEPS)" PART=frozen \
+	   > $(BUILD)/checks/signoff_frozen.log 2>&1 & frozen=$$!; \
+	 $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" PART=eco \
+	   > $(BUILD)/checks/signoff_eco.log 2>&1 & eco=$$!; \
+	 wait $$frozen; frozen_status=$$?; wait $$eco; eco_status=$$?; \
+	 grep -h "^make signoff" $(BUILD)/checks/signoff_frozen.log $(BUILD)/checks/signoff_eco.log; \
+	 if [ $$frozen_status -ne 0 ] || [ $$eco_status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	 echo "make signoff: PASS"
+
+# The steps of one part, each run even when one before it fails
+signoff-steps:
 	@failed=""; \
-	for step in signoff-plane signoff-top scanshift scanshift-top xcheck fpcheck-final \
-	            lookup-check ir-sum-check flat-timing; do \
-	  echo "make signoff: $$step"; \
+	for step in $(STEPS); do \
+	  echo "make signoff: $(PART) $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: PASS"
+	if [ -n "$$failed" ]; then echo "make signoff: $(PART) FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: $(PART) PASS"
 
-# The repeated frame tag change at both levels: the patched copy, the ECO on
-# the routed partition, the top built again on its views, sign-off of both
-# and flat timing on the ECO databases
+# The repeated frame tag change alone: the patched copy, the ECO on the routed
+# partition, the top built again on its views, and its checks
 .PHONY: signoff-eco signoff-plane-eco signoff-top-eco
 
 signoff-plane-eco signoff-top-eco: signoff-%-eco:
@@ -102,19 +124,13 @@ signoff-plane-eco signoff-top-eco: signoff-%-eco:
 signoff-eco:
 	$(MAKE) eco-plane
 	$(MAKE) eco-top
-	@failed=""; \
-	for step in eco-bench eco-coverage eco-mutants signoff-plane-eco signoff-top-eco flat-timing-eco; do \
-	  echo "make signoff-eco: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-eco: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff-eco: PASS"
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" PART=eco
 
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
-.PHONY: scanshift scanshift-top
+.PHONY: scanshift scanshift-top scanshift-eco scanshift-top-eco
 
 SCANSHIFT_TOP_DB   ?= $(TOP_FINAL)
 SCANSHIFT_PLANE_DB ?= $(PLANE_FINAL)
@@ -125,11 +141,18 @@ scanshift:
 scanshift-top:
 	scripts/scanshift --top $(SCANSHIFT_TOP_DB) $(SCANSHIFT_PLANE_DB)
 
+scanshift-eco:
+	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-eco scripts/scanshift $(ECO_PLANE_FINAL)
+
+scanshift-top-eco:
+	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-top-eco scripts/scanshift --top $(ECO_TOP_REPAIR)/6_final.odb $(ECO_PLANE_FINAL)
+
 # -----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # -----------------------------------------------------------------------------
 
-.PHONY: lookup-check lookup-check-bad ir-sum-check ir-sum-check-cases flat-timing flat-timing-eco flat-timing-tiny flat-timing-bad
+.PHONY: lookup-check lookup-check-eco lookup-check-bad ir-sum-check ir-sum-check-eco ir-sum-check-cases flat-timing \
+        flat-timing-eco flat-timing-tiny flat-timing-bad fpcheck-eco
 
 flat-timing:
 	scripts/flat_timing
@@ -151,6 +174,13 @@ LOOKUP_DB ?= $(PLANE_RESULTS)/3_place.odb
 lookup-check:
 	scripts/lookup_check
 
+lookup-check-eco:
+	LOOKUP_CHECK_OUT=$(CURDIR)/$(BUILD)/checks/lookup-eco scripts/lookup_check --run $(BUILD)/signoff/dsk_plane_eco
+
+fpcheck-eco:
+	scripts/fpcheck plane $(ECO_PLANE_FINAL)
+	FPCHECK_VIEWS=$(ECO_PLANE_VIEWS) scripts/fpcheck top $(ECO_TOP_REPAIR)/6_final.odb
+
 # A two-cycle lookup and a clock cut to 6.0 ns must both be refused
 lookup-check-bad:
 	@mkdir -p $(BUILD)/checks
@@ -165,6 +195,9 @@ lookup-check-bad:
 
 ir-sum-check:
 	scripts/ir_sum_check
+
+ir-sum-check-eco:
+	scripts/ir_sum_check --plane $(BUILD)/signoff/dsk_plane_eco/report.json --top $(BUILD)/signoff/dsk_top_eco/report.json
 
 # The written top report with 31.2 mV on VDD must be refused
 ir-sum-check-cases:

@@ -10,12 +10,17 @@ ECO_PLANE_START ?= $(PLANE_FINAL)
 ECO_PLANE_WORK  ?= $(FLOW_BUILD)/dsk_plane_eco
 ECO_TOP_WORK    ?= $(FLOW_BUILD)/dsk_top_eco
 
-# The repair after the change keeps a setup margin, because three rounds
-# without one left the repeat count's input at -0.015 ns: each round repairs
-# on estimates of the nets it has just changed. A fourth round stopped in
-# repair_design (RSZ-0074, a global route that reached 2 of a net's 3 pins).
+# The repair after the change keeps a setup margin, because each round
+# repairs on estimates of the nets it has just changed. With the signed-off
+# cells in place, three rounds read -0.34, -0.27 and -0.30 ns, and a fourth
+# stopped in repair_design (RSZ-0074, a global route to 1 of a tap net's 2
+# pins), so three are run.
 ECO_SETUP_MARGIN  ?= 0.10
 ECO_REPAIR_ROUNDS ?= 3
+
+# The signed-off nets that the change left alone are dont_touch in the
+# repair, and a pin swap on a gate that reads one stopped it (ODB-0372)
+ECO_SETUP_SEQUENCE ?= sizeup,split
 
 ECO_PLANE_SYNTH   = $(ECO_PLANE_WORK)/results/ihp-sg13g2/dsk_plane/base
 ECO_PLANE_RESULTS = $(ECO_PLANE_WORK)/results/ihp-sg13g2/dsk_plane/eco
@@ -56,7 +61,7 @@ ECO_PLANE_SYNTH_INPUTS = $(call eco_files,dsk_plane) $(abspath $(ECO_SRC))/desig
                          $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_plane_func.sdc
 ECO_INPUTS             = $(ECO_FLOW_DIR)/tcl/eco_plane.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl
-ECO_REPAIR_INPUTS      = $(REPAIR_INPUTS) $(ECO_FLOW_DIR)/eco_flow.mk
+ECO_REPAIR_INPUTS      = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/common.tcl $(ECO_FLOW_DIR)/eco_flow.mk
 ECO_TOP_SYNTH_INPUTS   = $(eco_top_files) $(abspath $(ECO_SRC))/designs/dsk_top.json \
                          $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc \
@@ -88,13 +93,13 @@ $(ECO_PLANE_EDIT): $(ECO_PLANE_START) $(ECO_PLANE_SYNTH)/1_synth.odb $(ECO_INPUT
 	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_plane.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	  ECO_SOURCE=$(abspath $(ECO_PLANE_START)) ECO_NETLIST=$(ECO_PLANE_SYNTH)/1_synth.odb ECO_RESULT=$@
 
-# Post-route repair on extracted parasitics, fill, final report and GDS, as
-# the partition's own repair variant has them
+# Post-route repair on extracted parasitics with the signed-off cells in
+# place, fill, final report and GDS
 $(ECO_PLANE_FINAL): $(ECO_PLANE_EDIT) $(ECO_REPAIR_INPUTS)
 	cp $(dir $(ECO_PLANE_START))6_1_fill.sdc $(ECO_PLANE_RESULTS)/6_1_fill.sdc
-	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tcl/repair_routed.tcl RUN_LOG_NAME_STEM=7_2_repair \
-	  REPAIR_SOURCE=$(ECO_PLANE_EDIT) REPAIR_RESULT=$(ECO_PLANE_RESULTS)/6_1_fill.odb \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
+	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_repair \
+	  ECO_SOURCE=$(abspath $(ECO_PLANE_START)) REPAIR_SOURCE=$(ECO_PLANE_EDIT) REPAIR_RESULT=$(ECO_PLANE_RESULTS)/6_1_fill.odb \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) SETUP_MOVE_SEQUENCE=$(ECO_SETUP_SEQUENCE) SKIP_PIN_SWAP=1
 	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Added and changed cells against the start, at most 3% of its cells

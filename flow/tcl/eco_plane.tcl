@@ -89,7 +89,8 @@ foreach item $changed {
 # ------------------------------------------------------------------------------
 
 # The new logic goes beside the changed registers, in the smallest square
-# whose free sites hold three times its area. The floorplan's free room east
+# whose free sites hold three times its area, since the flops did not fit in
+# a square that held twice its area (DPL-0017). The floorplan's free room east
 # of the parity SRAM lies 750 um from the slice parity checker, across the
 # SRAM stack, so it is used only when its box is given in ECO_AREA. A blockage
 # inside the given box is taken out.
@@ -142,6 +143,55 @@ set penalty [to_dbu 200.0]
 set centre_x [to_dbu [expr {([lindex $area 0] + [lindex $area 2]) / 2}]]
 set centre_y [to_dbu [expr {([lindex $area 1] + [lindex $area 3]) / 2}]]
 eco::settle_data $centre_x $centre_y $fanout $penalty
+
+# Taps on signed-off nets
+# A signed-off driver keeps its size where a larger cell has no room, and one
+# that drove the new logic directly was loaded past its strength (the slice
+# parity result from an a21oi_1 at 0.72 ns slope, -0.52 ns after repair).
+# Each signed-off net that the new logic reads is traced back through the
+# flow's buffers to the gate that forms it, and a new buffer beside that gate
+# drives the new loads. Corridor buffers, which carry nets across the SRAM
+# stack, are not passed.
+set made_set {}
+foreach inst $eco::made { dict set made_set $inst 1 }
+set tapped_nets {}
+foreach inst $eco::made {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [dict exists $made_set [$driver getInst]]} continue
+    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] &&
+           ![string match corridor_* [[$driver getInst] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+      if {$input eq "NULL"} break
+      set upstream [net_driver $input]
+      if {$upstream eq ""} break
+      set net $input
+      set driver $upstream
+    }
+    dict lappend tapped_nets [$net getName] $iterm
+  }
+}
+dict for {name loads} $tapped_nets {
+  set net [$block findNet $name]
+  set tap_name [eco::new_name]
+  set tap [eco::new_inst sg13g2_buf_4 $tap_name]
+  set tap_net [odb::dbNet_create $block ${tap_name}_net]
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $tap_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set driver [[net_driver $net] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  dict set eco::home $tap_name [list $driver_x $driver_y]
+  utl::info FLW 1030 [format "%s taps %s from %s, %.0f um from the area, for %d loads" $tap_name $name \
+    [$driver getName] [microns [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]] [llength $loads]]
+}
+utl::info FLW 1029 "[dict size $tapped_nets] signed-off nets tapped"
+
 eco::spread $area 20
 eco::settle_constants {0 sg13g2_tielo 1 sg13g2_tiehi} $fanout
 
@@ -167,14 +217,21 @@ foreach inst [$block getInsts] {
 }
 # A region holds the new logic in its area while it is legalized, and is
 # removed again. Without it, cells that start together at the edge nearest
-# their inputs spill out of the area.
+# their inputs spill out of the area. Taps beside a driver inside the area
+# join it too, because the legalizer keeps other cells out of a region.
 lassign [snap_box_inwards $area] rx1 ry1 rx2 ry2
 set region [odb::dbRegion_create $block eco_room]
 odb::dbBox_create $region $rx1 $ry1 $rx2 $ry2
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region eco_room]
 foreach inst $eco::made {
-  if {[dict get $eco::home [$inst getName]] eq "area"} { $group addInst $inst }
+  set where [dict get $eco::home [$inst getName]]
+  if {$where eq "area"} {
+    $group addInst $inst
+  } else {
+    lassign $where x y
+    if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { $group addInst $inst }
+  }
 }
 
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
