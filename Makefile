@@ -177,8 +177,9 @@ lookup-check:
 lookup-check-eco:
 	LOOKUP_CHECK_OUT=$(CURDIR)/$(BUILD)/checks/lookup-eco scripts/lookup_check --run $(BUILD)/signoff/dsk_plane_eco
 
+# The ECO keeps the signed-off partition's floorplan
 fpcheck-eco:
-	scripts/fpcheck plane $(ECO_PLANE_FINAL)
+	FPCHECK_START=$(PLANE_RESULTS)/2_1_floorplan.odb scripts/fpcheck plane $(ECO_PLANE_FINAL)
 	FPCHECK_VIEWS=$(ECO_PLANE_VIEWS) scripts/fpcheck top $(ECO_TOP_REPAIR)/6_final.odb
 
 # A two-cycle lookup and a clock cut to 6.0 ns must both be refused

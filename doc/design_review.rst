@@ -366,3 +366,51 @@ CELL_COUNT against the reference model once its traffic has drained (``check_reg
 the low bits and the carries between them are tested; the bits above the largest cell count of
 a run are not. The survivor stays listed here as a weakness of the bench. The bench ties
 ``scan_en`` low throughout.
+
+4.3 Repeated frame tag change
+-----------------------------
+
+The change is drawn three times on the patched copy by ``make eco-mutants``: over the whole
+design at the top, and at each level with every unchanged module kept as written, so that the
+draw falls in the new check and in the registers that report it. The figures below are those
+of ``make eco-mutants`` on commit e88db32, whose bench patch holds the two cases described
+below.
+
+==========================  ==================  ================  ================================
+Draw                        Whole design        Control           Survivors
+==========================  ==================  ================  ================================
+top, whole design           30 of 30 caught     20 of 20 caught   none (5 and 15 set aside by
+                                                                  sign-off's rule and redrawn)
+partition, repeat check     29 of 30 caught     20 of 20 caught   number 13
+top, status bits            29 of 30 caught     19 of 20 caught   numbers 15 and 95
+                            (1 proved
+                            equivalent)
+==========================  ==================  ================  ================================
+
+Two cases were added to the bench for this draw. ``test_table_full`` (in the ``registers`` run)
+fills every plane's table with all planes excluded and an idle source, expects no drop bit, and
+then sends one slice more, which must evict on every plane, because the specification evicts an
+entry only on word 0 of a new slice. It kills the mutant that holds ``framed`` at 1 at
+``u_table``, which evicted on idle cycles. ``test_reset_pulse`` (in the ``core_reset`` run) moves
+a core reset pulse shorter than one clock period through each of the twelve cycles of a LIVE
+write, in both modes, and requires LIVE to read its reset value whenever the write was answered
+with ``pslverr``. It kills the mutants that never reset ``live_wr`` and that hold
+``~core_in_reset`` at 1 in the access logic of ``u_regs``.
+
+Partition, number 13, equivalent. The mutant holds bit 59 of ``word`` at 1 at the input of
+``u_buffer``. A lane is 20 bits wide, so bit 59 is bit 19 of lane 2, its marker bit from the
+aligner. The deskew buffer reads only bits 15 to 0 (data) and 17 to 16 (status) of each lane,
+so bits 18 and 19 reach no register or output and no input sequence can show the mutant.
+
+Top, number 15, equivalent with ``scan_en`` low. The mutant holds ``scan_en`` at 0 at the input
+of ``u_plane2.u_aligner``, where it drives only the test enables of the six lane FIFO clock
+gates. It differs from the design only while ``scan_en`` is 1, which the specification allows
+only in scan shift, and the functional bench holds it at 0 as sign-off's ``[[inserted]]`` entry
+does. Shift with every chain is exercised by the scan shift check of the ECO top
+(``make scanshift-top-eco``), not by the bench.
+
+Top, number 95, not killed. It is the frozen design's survivor of section 4.2 (``cell_count[31]``
+held at 0) and stays listed as the same weakness of the bench.
+
+Both restricted draws keep ``dsk_parity_check`` as written, so the OR of the repeat flag into the
+alarm register is not mutated by them. The directed runs for seven and eight repeats check it.

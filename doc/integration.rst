@@ -241,6 +241,10 @@ top         9                          ``scan_in[9]``,            the ``pclk`` f
                                        ``scan_out[9]``
 ==========  =========================  =========================  ===========================
 
+The ECO partition's 16 new flops (the repeat check) join chain 1 ahead of
+``u_table.valid[11]``, so that chain grows from 981 to 997 flops while chain 0 is unchanged.
+A tester pattern for the ECO must be written for the ECO's chains.
+
 No chain ends on the first stage of a synchronizer, so that the capture at ``scan_out`` never
 crosses clocks. ``scan_en`` and ``test_mode`` are both 0 in functional use and both held at 1
 for the whole shift, with both clocks at 25 MHz. ``scan_en`` is the test enable of every clock
@@ -333,19 +337,23 @@ Command                                     Does
 ``make plane-views``                        the repaired partition's abstract and its three
                                             timing views
 ``make repair-top``                         top to its repaired GDS on the partition's views
-``make signoff``                            both levels to GDS, then sign-off of each level and
-                                            the own checks (scan shift, reset simulation,
+``make signoff``                            both levels and the ECO to GDS, then every sign-off
+                                            configuration and own check of the frozen design
+                                            and of the ECO (scan shift, reset simulation,
                                             floorplan, lookup path, summed IR drop, flat timing)
 ``make flat-timing``                        flat timing alone, on both sign-off runs
 ``make handoff``                            the hand-off set of section 10
 ==========================================  ====================================================
 
-``make signoff`` runs every check even when one fails, and fails at the end if any did.
+``make signoff`` runs every check even when one fails, and fails at the end if any did. The
+frozen design's checks and the ECO's run side by side, each level's sign-off after its
+partition's, because each top sign-off takes about two and a half hours.
 
 The ECO for the repeated frame tag is applied to a copy of the sources in ``build/eco/src``
 (``make eco-src``), and ``make eco-bench``, ``make eco-coverage`` and ``make eco-mutants`` run the
 function checks on that copy. ``make eco-plane`` takes the change into the routed partition
-(``flow/tcl/eco_plane.tcl``) and repairs it, ``make eco-top`` builds the top again on the ECO
+(``flow/tcl/eco_plane.tcl``) and repairs it with every signed-off cell in its place
+(``flow/tcl/eco_repair.tcl``), ``make eco-top`` builds the top again on the ECO
 partition's views and GDS, and ``make signoff-eco`` runs all of it with the ECO's sign-off
 configurations and flat timing on the ECO databases (``make flat-timing-eco``).
 ``make handoff HANDOFF_SET=eco`` then writes the ECO set, and fails until every one of its files
@@ -354,26 +362,28 @@ exists and matches its sign-off report.
 12 Open Items
 =============
 
-The frozen design is signed off at both levels by one ``make signoff`` (README, Targets), and
-its hand-off set is built with ``make handoff``. The figures of the block (slack, IR drop,
-utilization) are those of the runs that the README names, and no final slack is given here.
-Open items are listed with their figures and causes in ``signoff/pending``; at the time of
-writing they concern the repeated frame tag change and the release:
+The frozen design is signed off at both levels by one ``make signoff``, and
+``signoff run --release`` passed for both of its levels (README, Release 1.0). Its hand-off set
+is built with ``make handoff``. The figures of the block (slack, IR drop, utilization) are those
+of the runs that the README names, and no final slack is given here. The repeated frame tag
+change is built as an ECO at both levels but is not signed off. Its open items are listed with
+their figures and causes in ``signoff/pending``:
 
 =====================================  =======================================================
 Item                                   Cause
 =====================================  =======================================================
-ECO partition output setup             ``head_tag[2]`` misses its 5.95 ns budget by 0.022 ns,
-                                       because the 16 new flops move the mean register clock
-                                       from which the budgets count; flat timing of both ECO
-                                       levels meets it
-ECO frozen placement                   the ECO's repair moved or resized 40 signed-off cells
-                                       beside the change
-ECO top sign-off                       only slack, electrical, frozen, routing, antenna and
-                                       placement were run
-ECO mutants                            five survivors of the change's draws
-release                                ``signoff run --release`` not run
+ECO partition setup                    the repeat count's input misses by 0.296 ns, because
+                                       13 new gates follow the descriptor tag and the
+                                       signed-off cells around them keep their places and
+                                       sizes
+ECO top clock slew                     one clock pin sees 152.68 ps at the typical corner,
+                                       against 150 ps, in the top's own rebuilt tree
+ECO top sign-off                       its DRC and record did not finish before the release
+ECO hand-off set                       built only as a trial, not compared with the sign-off
+                                       reports
 =====================================  =======================================================
 
-The lookup result's output budget (section 4.2) holds by 2 ps at the partition, so a change on
-the partition's side of that interface needs it measured again.
+An integrator who takes the ECO set must take these misses with it. The frozen design's set is
+complete. The lookup result's output budget (section 4.2) holds by 2 ps at the partition, in the
+frozen design and in the ECO, so a change on the partition's side of that interface needs it
+measured again.

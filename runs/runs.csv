@@ -77,3 +77,14 @@ flat,dsk_top_eco,2026-12-22-eco-1 (both ECO levels flat; func slow setup; func f
 signoff,dsk_plane,2026-12-22-top-route-2 recorded make signoff (SIGNOFF PASS),0f398b1,0.002,0.000,0.052,0,0,257347
 signoff,dsk_top,2026-12-22-top-route-2 recorded make signoff (SIGNOFF PASS),0f398b1,0.100,0.000,0.088,0,0,124961
 flat,dsk_top,2026-12-22-top-route-2 recorded make signoff (func slow setup; func fast hold),0f398b1,0.100,0.000,0.052,,,
+eco,dsk_plane,2026-12-23-eco-2 E (signed-off cells locked; three rounds),uncommitted,-0.520,,0.096,,,
+eco,dsk_plane,2026-12-23-eco-2 G (taps on 9 distant nets; stopped after round 2),uncommitted,-0.345,,0.096,,,
+eco,dsk_plane,2026-12-23-eco-2 I (taps on 17 nets; stopped in round 3 by RSZ-0074),uncommitted,-0.093,,0.100,,,
+eco,dsk_plane,2026-12-23-eco-2 J (untouched nets dont_touch; three rounds),7942352,-0.296,,0.101,,0,
+repair,dsk_top_eco,2026-12-23-eco-2 (top on the J views),7942352,0.109,,0.084,,0,
+signoff,dsk_plane,2026-12-23-eco-2 release run of the frozen partition (signoff run --release; SIGNOFF PASS),0f398b1,0.002,0.000,0.052,0,0,257347
+signoff,dsk_top,2026-12-23-eco-2 release run of the frozen top (signoff run --release; SIGNOFF PASS),0f398b1,0.100,0.000,0.088,0,0,124961
+signoff,dsk_plane_eco,2026-12-23-eco-2 J recorded run (FAIL: setup),7942352,-0.296,-0.396,0.052,0,0,259468
+signoff,dsk_plane_eco,2026-12-23-eco-2 J release run (FAIL: setup),7942352,-0.296,-0.396,0.052,0,0,259468
+signoff,dsk_top_eco,2026-12-23-eco-2 (stopped in DRC; clock slew 152.68 ps at typ),7942352,,,,,,
+flat,dsk_top_eco,2026-12-23-eco-2 (both ECO levels flat; func slow setup; func fast hold),7942352,-0.296,-1.585,0.052,,,

@@ -83,10 +83,14 @@ proc start_utilization {path} {
 if {"outline" in $checks} {
   if {$level eq "plane"} {
     # The repaired database is a flow variant of its own, whose floorplan
-    # stays with the base variant
-    set start [file join [file dirname $file] 2_1_floorplan.odb]
-    if {![file exists $start]} {
-      set start [file join [file dirname [file dirname $file]] base 2_1_floorplan.odb]
+    # stays with the base variant. The ECO names the signed-off floorplan.
+    if {[info exists ::env(FPCHECK_START)] && $::env(FPCHECK_START) ne ""} {
+      set start $::env(FPCHECK_START)
+    } else {
+      set start [file join [file dirname $file] 2_1_floorplan.odb]
+      if {![file exists $start]} {
+        set start [file join [file dirname [file dirname $file]] base 2_1_floorplan.odb]
+      }
     }
     if {[file exists $start] && $::env(FPCHECK_UTILIZATION) ne ""} {
       set util [start_utilization $start]

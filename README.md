@@ -13,18 +13,37 @@ The routed top (four partitions, the controller, merge and registers above plane
 one routed partition (table band above the SRAM stack, lane logic below it), from the recorded
 run's databases (`make pictures-final`).
 
-The frozen design is **signed off** at both levels: one `make signoff` on commit 0f398b1 gave
-SIGNOFF PASS for `dsk_plane` and for `dsk_top`, and every own check passed (scan shift of both
-levels, four-state reset simulation, floorplan and channels, lookup path, summed IR drop, flat
-timing). Its figures are recorded in `runs/signoff.csv`. The repeated frame tag change, an ECO
-on that partition, is built at both levels but **not signed off**, and release 1.0 has not been
-made (see Status).
+## Release 1.0
+
+Release 1.0 (git tag `release-1.0`; its design and flow inputs are those of commit 7942352) is
+the frozen design, signed off, with the repeated frame tag change as an ECO that is **not signed
+off**.
+
+- Frozen design: `make signoff` on commit 0f398b1 gave SIGNOFF PASS for `dsk_plane` and
+  `dsk_top`, and every own check passed (scan shift of both levels, four-state reset simulation,
+  floorplan and channels, lookup path, summed IR drop, flat timing). Its figures are recorded in
+  `runs/signoff.csv`. `signoff run --release`, run on the same build (the frozen design's inputs
+  are unchanged since 0f398b1, and every stage was found up to date by its input hashes), passed
+  for `dsk_plane` (30 checks) and `dsk_top` (31 checks, DRC with the kit's extra rules clean in
+  3 h 25 min beside the ECO runs). The own checks, run again on that build, all passed.
+- ECO: `make eco-plane` and `make eco-top` on commit 7942352 build the change on the signed-off
+  partition with every signed-off cell in place (0 moved, 0.92% of the partition's cells added or
+  resized) and the top on its views. The ECO partition fails sign-off on one item, setup at the
+  repeat count's input (-0.296 ns at the slow corner, 2 of 6,214 endpoints), and its
+  `signoff run --release` gave 30 checks passed and slack failed. The ECO top's sign-off run had passed every
+  finished check but one when this release landed: one clock pin of the plane 0 reset
+  distribution sees 152.68 ps of slew at the typical corner, against 150 ps. Its DRC had not
+  finished, so that run has no verdict and no record, and `signoff run --release` was not run for
+  `dsk_top_eco` (runs/2026-12-23-eco-2.rst).
+
+The open items stand in `signoff/pending` and under Status.
 
 ## Targets
 
-Each figure names the run that made it. The recorded sign-off run is `make signoff` on commit
-0f398b1; its figures are in `runs/signoff.csv`. Figures of the top rest on the partition's
-timing views (an abstract) and are confirmed by flat timing over both levels.
+Each figure names the run that made it. The recorded sign-off run of the frozen design is
+`make signoff` on commit 0f398b1; its figures are in `runs/signoff.csv`, and the release runs of
+the same build held them (check `record`). Figures of the top rest on the partition's timing views (an
+abstract) and are confirmed by flat timing over both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,6 +63,21 @@ timing views (an abstract) and are confirmed by flat timing over both levels.
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | recorded sign-off run of the partition |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is not killed, design review section 4.2) | recorded sign-off run of the top |
 
+The ECO's figures are those of its recorded sign-off runs on commit 7942352 and of the own checks
+run on the same databases (runs/2026-12-23-eco-2.rst).
+
+| Target | Limit | Measured, ECO | Run |
+|---|---|---|---|
+| Cells added or changed | at most 3% of the partition's cells | 0.92% (122 added, 5 resized, 0 moved, 0 removed) | recorded ECO partition run (goal `eco_changed_pct`) |
+| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; 16 new flops and the alarm register's input excepted by name | same run (check `frozen`) |
+| Setup and hold, extracted, both modes, partition | no negative slack | **setup -0.296 ns** (repeat count input, 2 endpoints), lookup result output budget +0.002 ns, hold +0.052 ns | same run |
+| Setup and hold, extracted, both modes, top | no negative slack | all 39 slack items of the sign-off run pass; the repair stage's extraction read setup +0.109 ns and hold +0.084 ns | ECO top sign-off run (stopped in DRC) and `make eco-top` |
+| Flat timing across both ECO levels | no negative slack | **setup -0.296 ns** (the partition's miss, in each of the four copies), hold +0.052 ns (`func`); setup +1.174 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` |
+| Static IR drop, partition | 1.5% | 0.18% (VDD) and 0.12% (VSS) | recorded ECO partition run |
+| Coverage of the change | 90% of lines and branches | 100% and 100% (555 lines, 223 branches) | `make eco-coverage` |
+| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 29 of 30 and 20 of 20 (partition draw); 29 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | `make eco-mutants` |
+| Scan shift | every chain | both partition chains (981 and 997 flops) and the top's ten chains, 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` |
+
 ## Status
 
 Closed: the closure of the first full pass. The partition's lookup lies in a table band
@@ -53,25 +87,34 @@ levels' flows; the SRAM data registers stand beside their pins; the scan ports a
 top's reset bypass hangs on the core reset's tree; the partition budgets are derived again from
 the routed top (specification section 9.1); the top's TopMetal2 grid meets the partitions'
 without markers. Each finding is in the design review (section 3) with the run that shows it.
-The word status of the parity SRAM is read (review rows R7 and R8).
+The word status of the parity SRAM is read (review rows R7 and R8). The ECO keeps every
+signed-off cell in its place, and its lookup result budget is back at the signed-off slack.
 
 Open:
 
+- ECO setup: the repeat count's input misses by 0.296 ns. The descriptor tag reaches the new
+  logic at 5.4 ns and 13 new gates follow, the deepest of them `sg13g2_nand3_1` cells, which
+  have no larger size, on nets of 27 to 41 fF. The repair that closed it in
+  runs/2026-12-22-eco-1.rst moved signed-off cells, which the frozen placement forbids. A fix
+  needs a shallower repeat check in the RTL patch (the tag comparison registered before the
+  count, which moves `alarm` one cycle later and needs the specification's consent) or more room
+  beside the tag path.
+- ECO top: one clock pin (`u_rst_plane0/released`) sees 152.68 ps of slew at the typical
+  corner, against 150 ps. The ECO top is built again with a tree of its own, and its repair
+  stage judges the slow and fast corners only. Its DRC and record were not finished before this
+  release, and its summed IR drop waits for that run's report.
 - The top's sign-off runs the kit's extra DRC rules, because sign-off counts only the top's own
   7,212 cells against its 10,000-cell bound; the DRC check took 2 h 26 min in the recorded run,
-  most of it in the latch-up part, so a full top sign-off takes about two and a half hours.
+  most of it in the latch-up part, so a full top sign-off takes about two and a half hours, and
+  over three hours beside other runs.
 - The lookup result's output budget holds by 2 ps at the partition (the top needs 5.742 of its
   5.95 ns); there is no margin on the partition's side of that interface.
-- Mutants: the partition's survivor is argued equivalent and the top's `cell_count[31]` is not
-  killed (design review section 4).
-- The repeated frame tag change (runs/2026-12-22-eco-1.rst): the ECO adds 1.26% of the
-  partition's cells, its benches, coverage and mutant draws pass, and flat timing of both ECO
-  levels is clean, but the ECO partition misses its `head_tag` output budget by 0.022 ns, its
-  repair moved 40 signed-off cells (frozen placement), five mutants of its draws survive, and the
-  ECO top's full sign-off has not been run. These stand in `signoff/pending`.
-- Release 1.0: `signoff run --release` has not been run. `make handoff` builds the frozen
-  design's set (25 files, compared with the recorded sign-off reports); the ECO set waits for
-  the ECO's sign-off.
+- Mutants: the partition's survivor is argued equivalent, the top's `cell_count[31]` is not
+  killed (design review section 4), and the change's draws leave three survivors, two argued
+  equivalent and `cell_count[31]` again (section 4.3).
+- `make handoff` builds the frozen design's set (25 files, compared with the recorded sign-off
+  reports). `make handoff HANDOFF_SET=eco HANDOFF_MATCH=no` builds the ECO set (25 files) as a
+  trial, not compared with sign-off reports, because the ECO top's report was not written.
 
 ## Layout
 
@@ -99,7 +142,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | Command | Does |
 |---|---|
 | `make test` | the test command: lock, design and bench sign-off checks at both levels, then mutants |
-| `make signoff` | both levels from the committed files to their repaired GDS, the whole sign-off of each with `--record`, and every own check (scan shift of both levels, four-state reset simulation, floorplan and channels, lookup path, summed IR drop, flat timing); fails if any of them fails |
+| `make signoff` | both levels and the ECO from the committed files to their repaired GDS, then the whole sign-off of all four configurations with `--record` and every own check of the frozen design and of the ECO (scan shift, four-state reset simulation, floorplan and channels, lookup path, summed IR drop, flat timing), the two parts side by side; fails if any of them fails |
 | `make coverage` | line and branch coverage of the bench |
 | `make model` | both protocol models (outside CI, a few minutes) |
 | `make xcheck` | four-state reset simulation in Icarus |
@@ -114,7 +157,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make pictures-final` | the layout pictures above |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the repeated frame tag change on the patched copy |
 | `make eco-plane`, `make eco-top` | the change as an ECO on the routed partition, and the top built again on its views |
-| `make signoff-eco` | the ECO at both levels with its function checks, its sign-off configurations and flat timing |
+| `make signoff-eco` | the ECO alone at both levels with its function checks, its sign-off configurations and its own checks |
 | `make handoff` | the hand-off set in `build/handoff/` (`HANDOFF_SET=eco` for the ECO's) |
 | `make ci` | what CI runs |
 
