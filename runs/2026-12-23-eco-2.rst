@@ -82,7 +82,10 @@ three-pin net, which J then kept out of the repair. J's fourth round
 stopped in repair_design on a tap net (RSZ-0074 again), so the stage runs
 three rounds. An attempt with the ECO area sized for twice the new cells'
 area in place of three times stopped in legalization (DPL-0017, a new flop
-that found no site).
+that found no site). A last attempt, K, drew each new cell only toward the
+other new cells before legalization, to shorten the new nets. It read
+-2.201 ns before the repair and -1.100 ns at the repair's own estimate
+after the first round's resizes, so it was stopped and left out.
 
 The remaining miss is the repeat count's input. The path from the aligner's
 word register reaches the descriptor tag at 5.4 ns and then runs through

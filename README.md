@@ -63,13 +63,14 @@ abstract) and are confirmed by flat timing over both levels.
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | recorded sign-off run of the partition |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is not killed, design review section 4.2) | recorded sign-off run of the top |
 
-The ECO's figures are those of its recorded sign-off runs on commit 7942352 and of the own checks
-run on the same databases (runs/2026-12-23-eco-2.rst).
+The ECO's figures are those of the ECO partition's recorded sign-off run on commit 7942352, of the
+ECO top's sign-off run, which had not finished its DRC, and of the own checks run on the same
+databases (runs/2026-12-23-eco-2.rst).
 
 | Target | Limit | Measured, ECO | Run |
 |---|---|---|---|
 | Cells added or changed | at most 3% of the partition's cells | 0.92% (122 added, 5 resized, 0 moved, 0 removed) | recorded ECO partition run (goal `eco_changed_pct`) |
-| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; 16 new flops and the alarm register's input excepted by name | same run (check `frozen`) |
+| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 16 new flops, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
 | Setup and hold, extracted, both modes, partition | no negative slack | **setup -0.296 ns** (repeat count input, 2 endpoints), lookup result output budget +0.002 ns, hold +0.052 ns | same run |
 | Setup and hold, extracted, both modes, top | no negative slack | all 39 slack items of the sign-off run pass; the repair stage's extraction read setup +0.109 ns and hold +0.084 ns | ECO top sign-off run (stopped in DRC) and `make eco-top` |
 | Flat timing across both ECO levels | no negative slack | **setup -0.296 ns** (the partition's miss, in each of the four copies), hold +0.052 ns (`func`); setup +1.174 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` |
@@ -157,6 +158,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make pictures-final` | the layout pictures above |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the repeated frame tag change on the patched copy |
 | `make eco-plane`, `make eco-top` | the change as an ECO on the routed partition, and the top built again on its views |
+| `make scanshift-eco`, `make scanshift-top-eco`, `make xcheck-eco`, `make fpcheck-eco`, `make lookup-check-eco`, `make ir-sum-check-eco`, `make flat-timing-eco` | the own checks on the ECO databases and on the ECO's sign-off runs |
 | `make signoff-eco` | the ECO alone at both levels with its function checks, its sign-off configurations and its own checks |
 | `make handoff` | the hand-off set in `build/handoff/` (`HANDOFF_SET=eco` for the ECO's) |
 | `make ci` | what CI runs |
