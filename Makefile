@@ -79,7 +79,7 @@ signoff-plane signoff-top: signoff-%:
 
 SIGNOFF_FROZEN_STEPS = signoff-plane signoff-top scanshift scanshift-top xcheck fpcheck-final \
                        lookup-check ir-sum-check flat-timing
-SIGNOFF_ECO_STEPS    = eco-bench eco-coverage eco-mutants signoff-plane-eco signoff-top-eco scanshift-eco \
+SIGNOFF_ECO_STEPS    = eco-bench eco-coverage eco-mutants signoff-plane-eco signoff-top-eco eco-plane-scan \
                        scanshift-top-eco xcheck-eco fpcheck-eco lookup-check-eco ir-sum-check-eco flat-timing-eco
 
 # Both levels to their repaired GDS, the ECO on the routed partition and the
@@ -130,7 +130,7 @@ signoff-eco:
 # Scan
 # -----------------------------------------------------------------------------
 
-.PHONY: scanshift scanshift-top scanshift-eco scanshift-top-eco
+.PHONY: scanshift scanshift-top scanshift-top-eco
 
 SCANSHIFT_TOP_DB   ?= $(TOP_FINAL)
 SCANSHIFT_PLANE_DB ?= $(PLANE_FINAL)
@@ -140,9 +140,6 @@ scanshift:
 
 scanshift-top:
 	scripts/scanshift --top $(SCANSHIFT_TOP_DB) $(SCANSHIFT_PLANE_DB)
-
-scanshift-eco:
-	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-eco scripts/scanshift $(ECO_PLANE_FINAL)
 
 scanshift-top-eco:
 	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-top-eco scripts/scanshift --top $(ECO_TOP_REPAIR)/6_final.odb $(ECO_PLANE_FINAL)

@@ -61,7 +61,8 @@ ECO_PLANE_SYNTH_INPUTS = $(call eco_files,dsk_plane) $(abspath $(ECO_SRC))/desig
                          $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_plane_func.sdc
 ECO_INPUTS             = $(ECO_FLOW_DIR)/tcl/eco_plane.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl
-ECO_REPAIR_INPUTS      = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(FLOW_DIR)/tcl/common.tcl $(ECO_FLOW_DIR)/eco_flow.mk
+ECO_REPAIR_INPUTS      = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl \
+                         $(ECO_FLOW_DIR)/eco_flow.mk
 ECO_TOP_SYNTH_INPUTS   = $(eco_top_files) $(abspath $(ECO_SRC))/designs/dsk_top.json \
                          $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc \

@@ -166,6 +166,11 @@ and the frozen design's own checks, run again on those reports with
 ``make signoff-steps``, all passed (scan shift of both levels, reset
 simulation, floorplan, lookup path, summed IR drop, flat timing).
 
+After the sign-off runs, the routing, wire clearing and cell-state
+procedures that the ECO edit and the ECO repair both used were moved into
+``flow/tcl/eco_logic.tcl``. ``make eco-plane`` on that commit printed the
+same 48 FLW and repair lines as attempt J, and its scan shift passed.
+
 6 Not done
 ----------
 

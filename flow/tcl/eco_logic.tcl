@@ -745,3 +745,52 @@ proc eco::check {new skip_ports} {
   }
   utl::info FLW 1013 "Inputs of $registers registers and the output ports equal the new netlist's"
 }
+
+# ------------------------------------------------------------------------------
+# Layout state and routing
+# ------------------------------------------------------------------------------
+
+proc eco::cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco::net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+
+proc eco::clear_wires {nets} {
+  set cleared 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Nets without wires are routed with the flow's settings, and each round of
+# antenna repair is routed again
+proc eco::route {report} {
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -output_drc $report -verbose 1
+  detailed_route {*}$route_args
+
+  set rounds 0
+  set antenna_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
+  while {[check_antennas] && $rounds < $antenna_rounds} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}

@@ -27,25 +27,15 @@ utl::info FLW 1020 "Routed block [llength [$block getInsts]] instances, new netl
 # Scan outputs are tied low in the netlist and driven by the chains here
 set skip_ports {scan_out*}
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  return [lsort $pins]
-}
-
 set before_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
-  dict set before_insts [$inst getName] [cell_state $inst]
+  dict set before_insts [$inst getName] [eco::cell_state $inst]
 }
 set before_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
+  dict set before_nets [$net getName] [eco::net_pins $net]
 }
 
 # ------------------------------------------------------------------------------
@@ -286,45 +276,21 @@ foreach inst $eco::made {
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco::net_pins $net]} {
     dict set touched $name $net
   }
 }
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] ne [cell_state $inst]} { incr moved }
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] ne [eco::cell_state $inst]} { incr moved }
 }
-set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+set cleared [eco::clear_wires $touched]
 utl::info FLW 1026 "[dict size $touched] nets touched, wires of $cleared removed, $moved old cells moved"
 
 global_route -end_incremental
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $work/eco_route_drc.rpt -verbose 1
-detailed_route {*}$route_args
-
-set rounds 0
-set antenna_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
-while {[check_antennas] && $rounds < $antenna_rounds} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+eco::route $work/eco_route_drc.rpt
 
 # The post-route repair that follows fills the rows
 write_db $result

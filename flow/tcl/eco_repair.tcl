@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(DSK_FLOW)/tcl/common.tcl
+source $::env(DSK_FLOW)/tcl/eco_logic.tcl
 
 set source $::env(REPAIR_SOURCE)
 set result $::env(REPAIR_RESULT)
@@ -72,16 +73,6 @@ proc repair_clean {} {
                 && [sta::max_fanout_violation_count] == 0}]
 }
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  return [lsort $pins]
-}
-
 # ------------------------------------------------------------------------------
 # Cells of the signed-off partition
 # ------------------------------------------------------------------------------
@@ -94,7 +85,7 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
 }
 set signed_off_nets {}
 foreach net [[[$start_db getChip] getBlock] getNets] {
-  if {![$net isSpecial]} { dict set signed_off_nets [$net getName] [net_pins $net] }
+  if {![$net isSpecial]} { dict set signed_off_nets [$net getName] [eco::net_pins $net] }
 }
 odb::dbDatabase_destroy $start_db
 
@@ -129,7 +120,7 @@ proc hold_signed_off_nets {hold} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[dict exists $::signed_off_nets $name] && [dict get $::signed_off_nets $name] eq [net_pins $net]} {
+    if {[dict exists $::signed_off_nets $name] && [dict get $::signed_off_nets $name] eq [eco::net_pins $net]} {
       $net setDoNotTouch $hold
       incr count
     }
@@ -177,14 +168,23 @@ proc undo_resizes {before_insts} {
   return $undone
 }
 
+# Signed-off cells whose place or orientation differs from the round's start
+proc moved_signed_off {before_insts} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::signed_off $name]} continue
+    if {[lrange [dict get $before_insts $name] 1 end] ne [lrange [eco::cell_state $inst] 1 end]} { incr moved }
+  }
+  return $moved
+}
+
 # ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
 
 # Every signed-off cell keeps its place, because the four instances share one
-# abstract and the frozen layout is compared cell by cell. Such a cell may
-# take a larger size only where the larger cell fits beside it as placed, and
-# a resize that does not fit is undone and the cell left alone after that.
+# abstract and the frozen layout is compared cell by cell
 set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
 
@@ -192,12 +192,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   set before_insts {}
   foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [cell_state $inst]
+    dict set before_insts [$inst getName] [eco::cell_state $inst]
   }
   set before_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_pins $net]
+    dict set before_nets [$net getName] [eco::net_pins $net]
   }
 
   # Repair
@@ -233,12 +233,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $signed_off $name]} continue
-    if {[lrange [dict get $before_insts $name] 1 end] ne [lrange [cell_state $inst] 1 end]} { incr moved }
-  }
+  set moved [moved_signed_off $before_insts]
   if {$moved} {
     utl::error FLW 991 "$moved signed-off cells moved in legalization"
   }
@@ -248,7 +243,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [cell_state $inst]} continue
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [eco::cell_state $inst]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -257,48 +252,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco::net_pins $net]} {
       dict set touched $name $net
     }
   }
-  set cleared 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
+  set cleared [eco::clear_wires $touched]
   utl::info FLW 992 "[dict size $touched] nets touched, wires of $cleared removed"
 
   global_route -end_incremental
 
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  lappend route_args -output_drc $work/repair_route_drc.rpt -verbose 1
-  detailed_route {*}$route_args
-
-  set antenna_round 0
-  set antenna_rounds [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
-  while {[check_antennas] && $antenna_round < $antenna_rounds} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr antenna_round
-  }
+  eco::route $work/repair_route_drc.rpt
 
   # Diodes are placed by the antenna repair itself
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $signed_off $name]} continue
-    if {[lrange [dict get $before_insts $name] 1 end] ne [lrange [cell_state $inst] 1 end]} { incr moved }
-  }
+  set moved [moved_signed_off $before_insts]
   if {$moved} {
     utl::warn FLW 993 "$moved signed-off cells moved by antenna repair"
   }

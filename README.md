@@ -15,9 +15,10 @@ run's databases (`make pictures-final`).
 
 ## Release 1.0
 
-Release 1.0 (git tag `release-1.0`; its design and flow inputs are those of commit 7942352) is
-the frozen design, signed off, with the repeated frame tag change as an ECO that is **not signed
-off**.
+Release 1.0 (git tag `release-1.0`) is the frozen design, signed off, with the repeated frame tag
+change as an ECO that is **not signed off**. Its ECO figures come from commit 7942352. The
+release commit shares the ECO scripts' repeated code among them, and `make eco-plane` on it gave
+the same edit, repair rounds, cell count and scan shift, line for line.
 
 - Frozen design: `make signoff` on commit 0f398b1 gave SIGNOFF PASS for `dsk_plane` and
   `dsk_top`, and every own check passed (scan shift of both levels, four-state reset simulation,
@@ -73,11 +74,11 @@ databases (runs/2026-12-23-eco-2.rst).
 | Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 16 new flops, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
 | Setup and hold, extracted, both modes, partition | no negative slack | **setup -0.296 ns** (repeat count input, 2 endpoints), lookup result output budget +0.002 ns, hold +0.052 ns | same run |
 | Setup and hold, extracted, both modes, top | no negative slack | all 39 slack items of the sign-off run pass; the repair stage's extraction read setup +0.109 ns and hold +0.084 ns | ECO top sign-off run (stopped in DRC) and `make eco-top` |
-| Flat timing across both ECO levels | no negative slack | **setup -0.296 ns** (the partition's miss, in each of the four copies), hold +0.052 ns (`func`); setup +1.174 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` |
+| Flat timing across both ECO levels | no negative slack | **setup -0.296 ns** (the partition's miss, in each of the four copies), hold +0.052 ns (`func`); setup +1.174 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` on commit 7942352 |
 | Static IR drop, partition | 1.5% | 0.18% (VDD) and 0.12% (VSS) | recorded ECO partition run |
-| Coverage of the change | 90% of lines and branches | 100% and 100% (555 lines, 223 branches) | `make eco-coverage` |
-| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 29 of 30 and 20 of 20 (partition draw); 29 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | `make eco-mutants` |
-| Scan shift | every chain | both partition chains (981 and 997 flops) and the top's ten chains, 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` |
+| Coverage of the change | 90% of lines and branches | 100% and 100% (555 lines, 223 branches) | `make eco-coverage` on commit e88db32 |
+| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 29 of 30 and 20 of 20 (partition draw); 29 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | `make eco-mutants` on commit e88db32 |
+| Scan shift | every chain | both partition chains (981 and 997 flops) and the top's ten chains, 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` on commit 7942352 |
 
 ## Status
 
@@ -158,7 +159,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make pictures-final` | the layout pictures above |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the repeated frame tag change on the patched copy |
 | `make eco-plane`, `make eco-top` | the change as an ECO on the routed partition, and the top built again on its views |
-| `make scanshift-eco`, `make scanshift-top-eco`, `make xcheck-eco`, `make fpcheck-eco`, `make lookup-check-eco`, `make ir-sum-check-eco`, `make flat-timing-eco` | the own checks on the ECO databases and on the ECO's sign-off runs |
+| `make eco-plane-scan`, `make scanshift-top-eco`, `make xcheck-eco`, `make fpcheck-eco`, `make lookup-check-eco`, `make ir-sum-check-eco`, `make flat-timing-eco` | the own checks on the ECO databases and on the ECO's sign-off runs |
 | `make signoff-eco` | the ECO alone at both levels with its function checks, its sign-off configurations and its own checks |
 | `make handoff` | the hand-off set in `build/handoff/` (`HANDOFF_SET=eco` for the ECO's) |
 | `make ci` | what CI runs |
