@@ -38,7 +38,7 @@ index 8f36772..a882081 100644
  =============
  
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 7aee1e6..8bfd716 100644
+index 33dfe4d..92fe001 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -98,6 +98,8 @@ byte results of each word are written with that word into the word status field
@@ -50,7 +50,7 @@ index 7aee1e6..8bfd716 100644
  2.4 Descriptor table
  --------------------
  
-@@ -285,6 +287,52 @@ The registers, counters and alarms lie in the core domain and are reached from t
+@@ -285,6 +287,54 @@ The registers, counters and alarms lie in the core domain and are reached from t
  in the pclk domain through a four-phase request and acknowledge handshake. The map is given in
  the interface specification.
  
@@ -85,14 +85,16 @@ index 7aee1e6..8bfd716 100644
 +a resync or a rejoin, leaves the count alone, because the count describes the source and not the
 +table. The comparison tag has no reset.
 +
-+Seven repeats in a row raise nothing, and the eighth raises the flag. The count is updated on the
-+edge at which the pulse of a failed slice would start, and ``alarm`` follows the count one cycle
-+behind. It rises one cycle after the count reaches eight, stays high while the count stays there,
-+and falls one cycle after the count is cleared. A failed slice during a run does not show on
-+``alarm``, which is already high. A plane that falls silent keeps its count and its ``alarm``
-+until a slice with a new tag arrives, the lock is lost or the core is reset. The check changes
-+nothing in the handling of the slices themselves, whose descriptors are written and pruned as in
-+section 2.4.
++Seven repeats in a row raise nothing, and the eighth raises the flag. On the edge at which the
++pulse of a failed slice would start, the check registers the slice's received tag, whether its tag
++parity is correct, the lock and a loss of lock, and it updates the count one edge later, so that
++the whole check runs one cycle behind the slice. ``alarm`` follows the count one cycle behind. It
++rises one cycle after the count reaches eight, two edges after the pulse of a failed eighth repeat
++would start, stays high while the count stays there, and falls one cycle after the count is
++cleared. A failed slice during a run does not show on ``alarm``, which is already high. A plane
++that falls silent keeps its count and its ``alarm`` until a slice with a new tag arrives, the lock
++is lost or the core is reset. The check changes nothing in the handling of the slices themselves,
++whose descriptors are written and pruned as in section 2.4.
 +
 +The registers tell a held ``alarm`` from the pulse of a failed slice, because such pulses are never
 +in consecutive cycles. The plane's tag repeat bit in STATUS is set two edges after ``alarm`` rises

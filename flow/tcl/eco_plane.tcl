@@ -55,15 +55,32 @@ foreach item $changed {
 # New logic
 # ------------------------------------------------------------------------------
 
-# Free sites are where the fill stands
-set fill {}
+# Free sites are where the fill stands. Fill cells that abut in a row make one
+# gap, kept with its centre, width and area.
+set fill_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
     set box [$inst getBBox]
-    lappend fill [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-      [expr {[microns [$box getDX]] * [microns [$box getDY]]}]]
+    lappend fill_boxes [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
   }
 }
+set fill {}
+set run {}
+foreach box [lsort -integer -index 0 [lsort -integer -index 1 $fill_boxes]] {
+  lassign $box y x_min x_max y_max
+  if {[llength $run] && [lindex $run 0] == $y && [lindex $run 2] == $x_min} {
+    lset run 2 $x_max
+    continue
+  }
+  if {[llength $run]} { lappend fill $run }
+  set run $box
+}
+if {[llength $run]} { lappend fill $run }
+set fill [lmap run $fill {
+  lassign $run y x_min x_max y_max
+  list [expr {($x_min + $x_max) / 2}] [expr {($y + $y_max) / 2}] [expr {$x_max - $x_min}] \
+    [expr {[microns [expr {$x_max - $x_min}]] * [microns [expr {$y_max - $y}]]}]
+}]
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -79,15 +96,22 @@ foreach item $changed {
 # ------------------------------------------------------------------------------
 
 # The new logic goes beside the changed registers, in the smallest square
-# whose free sites hold three times its area, since the flops did not fit in
-# a square that held twice its area (DPL-0017). The floorplan's free room east
-# of the parity SRAM lies 750 um from the slice parity checker, across the
-# SRAM stack, so it is used only when its box is given in ECO_AREA. A blockage
-# inside the given box is taken out.
+# whose free sites hold three times its area, counted only in gaps as wide as
+# its widest cell. 31 scan flops did not fit in a square whose gaps of any
+# width held three times the area (DPL-0017), since most gaps are narrower
+# than a flop. A macro or a placement blockage above or below the anchor
+# bounds the square, so that the area holds only open rows: a square that
+# reached over the data SRAM and the blockage east of it left eight cells off
+# the rows (DPL-0004). The floorplan's free room east of the parity SRAM lies
+# 750 um from the slice parity checker, across the SRAM stack, so it is used
+# only when its box is given in ECO_AREA. A blockage inside the given box is
+# taken out.
 set needed 0.0
+set widest 0
 foreach inst $eco::made {
   set master [$inst getMaster]
   set needed [expr {$needed + 3.0 * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set widest [expr {max($widest, [$master getWidth])}]
 }
 if {[info exists ::env(ECO_AREA)] && $::env(ECO_AREA) ne ""} {
   set area $::env(ECO_AREA)
@@ -103,14 +127,30 @@ if {[info exists ::env(ECO_AREA)] && $::env(ECO_AREA) ne ""} {
   set anchor_x [expr {$sum_x / [llength $changed]}]
   set anchor_y [expr {$sum_y / [llength $changed]}]
   lassign [core_box] core_left core_bottom core_right core_top
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend obstacles [$blockage getBBox] }
+  }
   for {set side 40.0} {$side <= 400.0} {set side [expr {$side + 20.0}]} {
     set area [list [expr {max($core_left, $anchor_x - $side / 2)}] [expr {max($core_bottom, $anchor_y - $side / 2)}] \
                    [expr {min($core_right, $anchor_x + $side / 2)}] [expr {min($core_top, $anchor_y + $side / 2)}]]
     lassign [lmap value $area { to_dbu $value }] x1 y1 x2 y2
+    foreach box $obstacles {
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+      if {[microns [$box yMax]] <= $anchor_y} {
+        lset area 1 [expr {max([lindex $area 1], [microns [$box yMax]])}]
+      } elseif {[microns [$box yMin]] >= $anchor_y} {
+        lset area 3 [expr {min([lindex $area 3], [microns [$box yMin]])}]
+      }
+    }
+    lassign [lmap value $area { to_dbu $value }] x1 y1 x2 y2
     set free 0.0
     foreach item $fill {
-      lassign $item x y size
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set free [expr {$free + $size}] }
+      lassign $item x y width size
+      if {$width >= $widest && $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set free [expr {$free + $size}] }
     }
     if {$free >= $needed} break
   }
