@@ -56,8 +56,8 @@ reason = "scan flops are mapped and the chains are stitched by the flow; functio
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
-except = ["u_repeat.*", "u_checker.alarm$_DFF_PN0_", "u_table.valid[11]$_DFFE_PN0P_"]
-reason = "the repeated frame tag change adds the repeat check (u_repeat registers and its eco_ cells, which are new and so no change), ORs its flag into the alarm register's input, and stitches its 16 flops into chain 1 before u_table.valid[11]"
+except = ["u_repeat.*", "u_checker.alarm$_DFF_PN0_", "u_table.from_pos[2]$_DFFE_PN1P_"]
+reason = "the repeated frame tag change adds the repeat check (u_repeat registers and its eco_ cells, which are new and so no change), ORs its flag into the alarm register's input, and stitches its 31 flops into chain 1 before u_table.from_pos[2], whose scan input is all that changes of that register"
 
 # Cells added, removed, resized or moved, against the partition's cells
 [[goal]]
