@@ -128,7 +128,9 @@ $(ECO_PLANE_VIEWS)/dsk_plane.lef: $(ECO_PLANE_FINAL) $(VIEW_INPUTS)
 # ------------------------------------------------------------------------------
 
 # The top is built again from the patched RTL against the ECO partition's
-# views and GDS, in a work folder of its own
+# views and GDS, in a work folder of its own. Its repair judges the slow and
+# fast corners, and a stage of its own then buffers any register clock pin
+# that is slow at the typical corner, where sign-off holds clock slew.
 eco-top: eco-top-route
 
 eco-top-synth: eco-plane-views
@@ -149,5 +151,7 @@ eco-top-route: eco-top-place
 	mkdir -p $(ECO_TOP_REPAIR)
 	cp $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_REPAIR)/6_1_fill.sdc
 	$(ECO_TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/repair_routed.tcl RUN_LOG_NAME_STEM=7_1_repair \
-	  REPAIR_SOURCE=$(ECO_TOP_RESULTS)/6_final.odb REPAIR_RESULT=$(ECO_TOP_REPAIR)/6_1_fill.odb
+	  REPAIR_SOURCE=$(ECO_TOP_RESULTS)/6_final.odb REPAIR_RESULT=$(ECO_TOP_REPAIR)/6_1_repair.odb
+	$(ECO_TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/clock_slew.tcl RUN_LOG_NAME_STEM=7_2_clock_slew \
+	  CORNERS=typ CLOCK_SOURCE=$(ECO_TOP_REPAIR)/6_1_repair.odb CLOCK_RESULT=$(ECO_TOP_REPAIR)/6_1_fill.odb
 	$(ECO_TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds
