@@ -19,18 +19,25 @@ ECO_PATCHES := eco/repeat_tag_spec.patch eco/repeat_tag_rtl.patch eco/repeat_tag
 # -----------------------------------------------------------------------------
 
 # Design files name their sources from the project's root, so the copy's own
-# design files are pointed at the copy once the patches are in
+# design files are pointed at the copy once the patches are in. The copy is
+# made beside the old one and replaces it only if it differs, so that a run
+# that reads the copy is not disturbed by a make that finds it unchanged.
 eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_TREES) $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
-	  if ! patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
+	  if ! patch -d $(ECO_SRC).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
 	    echo "ECO FAIL $$patch does not apply to the checkout"; exit 1; \
 	  fi; \
 	done
-	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/designs/*.json
+	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/designs/*.json
+	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) >/dev/null 2>&1; then \
+	  rm -rf $(ECO_SRC).new; echo "patched copy unchanged"; \
+	else \
+	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched copy written"; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Function checks on the patched copy

@@ -56,8 +56,8 @@ reason = "scan flops are mapped and the chains are stitched by the flow; functio
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
-except = ["u_repeat.*", "u_checker.alarm$_DFF_PN0_", "u_table.from_pos[2]$_DFFE_PN1P_"]
-reason = "the repeated frame tag change adds the repeat check (u_repeat registers and its eco_ cells, which are new and so no change), ORs its flag into the alarm register's input, and stitches its 31 flops into chain 1 before u_table.from_pos[2], whose scan input is all that changes of that register"
+except = ["u_repeat.*", "eco_clock_*", "u_checker.alarm$_DFF_PN0_", "u_table.from_pos[2]$_DFFE_PN1P_"]
+reason = "the repeated frame tag change adds the repeat check (u_repeat registers and its eco_ cells, which are new and so no change), ORs its flag into the alarm register's input, and stitches its 31 flops into chain 1 before u_table.from_pos[2], whose scan input is all that changes of that register; the new flops hang on clock buffers of their own (eco_clock_*), each fed by a leaf of the register tree, so that they hold the partition's mean clock arrival"
 
 # Cells added, removed, resized or moved, against the partition's cells
 [[goal]]

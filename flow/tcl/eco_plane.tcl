@@ -293,8 +293,74 @@ foreach inst $eco::made {
   if {[scan_is_flop $inst]} { lappend flops $inst }
 }
 eco::stitch $flops [to_dbu 20.0]
+
+# The partition's port budgets count from the mean clock arrival at its
+# registers, which the gated table entries set near 1.66 ns at the slow
+# corner. 31 new flops hung straight on the register tree's leaves, at about
+# 1.47 ns, pulled that mean 2 ps earlier, and the lookup result output, which
+# the signed-off partition meets by 2 ps, missed by 0.24 ps. The new flops
+# therefore hang, eight at most, on clock buffers of their own, which bring
+# them near the mean. The flops are taken in order of place, east to west
+# and then north to south, so that each buffer serves neighbours.
+set clock_buffer [expr {[info exists ::env(ECO_CLOCK_BUFFER)] ? $::env(ECO_CLOCK_BUFFER) : "sg13g2_buf_8"}]
+set ordered [lsort -command {apply {{a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {$ax != $bx ? $ax - $bx : $ay - $by}
+}}} $flops]
+set groups [expr {([llength $ordered] + $fanout - 1) / $fanout}]
+set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+set clock_buffers {}
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  set leaf ""
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set iterm [$inst findITerm CLK]
+    if {$leaf eq ""} { set leaf [$iterm getNet] }
+    $iterm disconnect
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set clock_name eco_clock_[expr {$group + 1}]
+  set buffer [eco::new_inst $clock_buffer $clock_name]
+  dict set eco::home $clock_name area
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend clock_buffers $buffer
+  # The leaf that the group's first flop had taken, now with room again
+  [$buffer findITerm A] connect $leaf
+  set net [odb::dbNet_create $block ${clock_name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach inst $members { [$inst findITerm CLK] connect $net }
+}
+utl::info FLW 1031 "[llength $clock_buffers] clock buffers ($clock_buffer) for [llength $flops] new flops"
+
+# Legalization of the clock buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $clock_buffers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set file [open $work/eco_cells.txt a]
+puts $file [join [lmap inst $clock_buffers { $inst getName }] \n]
+close $file
 global_connect
 
+foreach inst $clock_buffers {
+  set leaf [[$inst findITerm A] getNet]
+  utl::info FLW 1032 "[$inst getName] on [$leaf getName] ([llength [net_loads $leaf]] loads), drives [llength [net_loads [[$inst findITerm X] getNet]]]"
+}
 foreach inst $flops {
   set clock [[$inst findITerm CLK] getNet]
   utl::info FLW 1025 "[$inst getName] on [$clock getName] ([llength [net_loads $clock]] loads)"
