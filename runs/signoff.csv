@@ -15,19 +15,19 @@ dsk_plane,timed_endpoints,10728
 dsk_plane,wire_length_um,1.1635e+06
 dsk_plane_eco,bench_cycles_per_cell,4
 dsk_plane_eco,bench_latency_cycles,13
-dsk_plane_eco,cell_area_um2,259468
+dsk_plane_eco,cell_area_um2,260437
 dsk_plane_eco,core_area_um2,836054
 dsk_plane_eco,die_area_um2,848167
-dsk_plane_eco,eco_changed_pct,0.920623
+dsk_plane_eco,eco_changed_pct,0.971366
 dsk_plane_eco,excepted_endpoints,0
 dsk_plane_eco,exceptions,2
-dsk_plane_eco,hold_slack_ns,0.052048
+dsk_plane_eco,hold_slack_ns,0.052071
 dsk_plane_eco,period_ns,7.233
-dsk_plane_eco,power_mw,38.3875
-dsk_plane_eco,setup_slack_ns,-0.29612
-dsk_plane_eco,synth_cells,10315
-dsk_plane_eco,timed_endpoints,10816
-dsk_plane_eco,wire_length_um,1.17297e+06
+dsk_plane_eco,power_mw,38.5763
+dsk_plane_eco,setup_slack_ns,0.00169
+dsk_plane_eco,synth_cells,10306
+dsk_plane_eco,timed_endpoints,10897
+dsk_plane_eco,wire_length_um,1.17603e+06
 dsk_top,bench_cycles_per_cell,4
 dsk_top,bench_latency_cycles,13
 dsk_top,cell_area_um2,124961

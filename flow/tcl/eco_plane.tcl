@@ -9,6 +9,15 @@ source $::env(DSK_FLOW)/tcl/common.tcl
 source $::env(DSK_FLOW)/tcl/scan.tcl
 source $::env(DSK_FLOW)/tcl/eco_logic.tcl
 
+# The compare draws 2048 random values for each source by default. At the top
+# a status bit reaches its read data register only at one of 1,024 register
+# addresses, and 2048 draws found no changed register there, so the top's ECO
+# asks for more.
+if {[info exists ::env(ECO_SIM_BITS)] && $::env(ECO_SIM_BITS) ne ""} {
+  set eco::bits $::env(ECO_SIM_BITS)
+  set eco::mask [expr {(1 << $eco::bits) - 1}]
+}
+
 set result $::env(ECO_RESULT)
 set work   [file dirname $result]
 file mkdir $work
