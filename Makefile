@@ -142,7 +142,7 @@ scanshift-top:
 	scripts/scanshift --top $(SCANSHIFT_TOP_DB) $(SCANSHIFT_PLANE_DB)
 
 scanshift-top-eco:
-	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-top-eco scripts/scanshift --top $(ECO_TOP_REPAIR)/6_final.odb $(ECO_PLANE_FINAL)
+	SCANSHIFT_OUT=$(CURDIR)/$(BUILD)/scanshift-top-eco scripts/scanshift --top $(ECO_TOP_FINAL) $(ECO_PLANE_FINAL)
 
 # -----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -177,7 +177,7 @@ lookup-check-eco:
 # The ECO keeps the signed-off partition's floorplan
 fpcheck-eco:
 	FPCHECK_START=$(PLANE_RESULTS)/2_1_floorplan.odb scripts/fpcheck plane $(ECO_PLANE_FINAL)
-	FPCHECK_VIEWS=$(ECO_PLANE_VIEWS) scripts/fpcheck top $(ECO_TOP_REPAIR)/6_final.odb
+	FPCHECK_VIEWS=$(ECO_PLANE_VIEWS) scripts/fpcheck top $(ECO_TOP_FINAL)
 
 # A two-cycle lookup and a clock cut to 6.0 ns must both be refused
 lookup-check-bad:

@@ -370,20 +370,23 @@ a run are not. The survivor stays listed here as a weakness of the bench. The be
 4.3 Repeated frame tag change
 -----------------------------
 
-The change is drawn three times on the patched copy by ``make eco-mutants``: over the whole
-design at the top, and at each level with every unchanged module kept as written, so that the
-draw falls in the new check and in the registers that report it. The figures below are those
-of ``make eco-mutants`` on commit e88db32, whose bench patch holds the two cases described
-below.
+The change is drawn three times on the patched copy: over the whole design at the top, and at
+each level with every unchanged module kept as written, so that the draw falls in the new check
+and in the registers that report it. The figures below are those of the three draws that
+``make eco-mutants`` runs, run with ``signoff run ... --only mutants`` on commit a64ec5f, whose
+RTL patch runs the check one cycle behind the slice. The bench patch holds the two cases
+described below since commit e88db32.
 
 ==========================  ==================  ================  ================================
 Draw                        Whole design        Control           Survivors
 ==========================  ==================  ================  ================================
 top, whole design           30 of 30 caught     20 of 20 caught   none (5 and 15 set aside by
                                                                   sign-off's rule and redrawn)
-partition, repeat check     29 of 30 caught     20 of 20 caught   number 13
-top, status bits            29 of 30 caught     19 of 20 caught   numbers 15 and 95
-                            (1 proved
+partition, repeat check     27 of 30 caught     19 of 20 caught   numbers 4, 16, 27 and 110
+                                                (104 proved
+                                                equivalent)
+top, status bits            28 of 30 caught     19 of 20 caught   numbers 14, 16 and 95
+                            (15 and 18 proved
                             equivalent)
 ==========================  ==================  ================  ================================
 
@@ -397,12 +400,26 @@ write, in both modes, and requires LIVE to read its reset value whenever the wri
 with ``pslverr``. It kills the mutants that never reset ``live_wr`` and that hold
 ``~core_in_reset`` at 1 in the access logic of ``u_regs``.
 
-Partition, number 13, equivalent. The mutant holds bit 59 of ``word`` at 1 at the input of
+Partition, numbers 4 and 27, equivalent. Each inverts one bit of ``tag_held``, the registered
+received tag. That register feeds only the comparison tag's input and the comparison itself, so
+the comparison tag stores the inverted bit and is compared with the inverted bit: every
+comparison gives the design's result, and no input sequence can show the mutant.
+
+Partition, number 16, equivalent. The mutant holds bit 59 of ``word`` at 1 at the input of
 ``u_buffer``. A lane is 20 bits wide, so bit 59 is bit 19 of lane 2, its marker bit from the
 aligner. The deskew buffer reads only bits 15 to 0 (data) and 17 to 16 (status) of each lane,
 so bits 18 and 19 reach no register or output and no input sequence can show the mutant.
 
-Top, number 15, equivalent with ``scan_en`` low. The mutant holds ``scan_en`` at 0 at the input
+Partition, number 110, and top, number 14, argued equivalent. The mutant removes the reset of
+``tag_valid_held``. While the core reset is held over a clock edge, the register takes the
+reset word index and reads 0, as the design's does. A reset pulse shorter than a clock period
+can leave it at 1, which loads the comparison tag once; the count is not changed, because the
+lock register beside it is reset. The aligner is unlocked after any core reset, and the two
+slices that lock it again both have correct tag parity and each load the comparison tag, so the
+count starts from the same comparison tag as in the design. The argument was not checked by a
+proof.
+
+Top, number 16, equivalent with ``scan_en`` low. The mutant holds ``scan_en`` at 0 at the input
 of ``u_plane2.u_aligner``, where it drives only the test enables of the six lane FIFO clock
 gates. It differs from the design only while ``scan_en`` is 1, which the specification allows
 only in scan shift, and the functional bench holds it at 0 as sign-off's ``[[inserted]]`` entry

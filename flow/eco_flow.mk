@@ -29,8 +29,24 @@ ECO_PLANE_EDIT    = $(ECO_PLANE_RESULTS)/7_1_eco.odb
 ECO_PLANE_FINAL   = $(ECO_PLANE_RESULTS)/6_final.odb
 ECO_PLANE_VIEWS   = $(ECO_PLANE_WORK)/views
 
-ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/dsk_top/base
-ECO_TOP_REPAIR  = $(ECO_TOP_WORK)/results/ihp-sg13g2/dsk_top/repair
+ECO_TOP_START   ?= $(TOP_FINAL)
+ECO_TOP_SYNTH   = $(ECO_TOP_WORK)/results/ihp-sg13g2/dsk_top/base
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/dsk_top/eco
+ECO_TOP_EDIT    = $(ECO_TOP_RESULTS)/7_1_eco.odb
+ECO_TOP_FINAL   = $(ECO_TOP_RESULTS)/6_final.odb
+
+# The top's status bits reach their read data registers only at the STATUS
+# address, one of 1,024, so the compare draws 16,384 values for each source.
+# The new logic's taps lie up to 4 mm away, beside the partitions' alarm
+# pins, and with the cells held in a region the legalizer placed none of
+# those drawn to the region's corner (DPL-0017), so the top's edit places
+# them without one.
+ECO_TOP_SIM_BITS ?= 16384
+
+# The top's repair runs two rounds. Its rounds go on for a fanout of 14 on a
+# signed-off buffer, whose 10 antenna diodes sign-off sets aside, and the
+# third stopped in the resizer (RSZ-0074) on a tapped net.
+ECO_TOP_REPAIR_ROUNDS ?= 2
 
 # Sources of the patched copy, whose design files name them from the root
 eco_files = $(shell python3 -c 'import json, os; \
@@ -54,22 +70,31 @@ ECO_TOP_ORFS   = $(ORFS_MAKE) DESIGN_CONFIG=$(FLOW_DIR)/dsk_top/config.mk WORK_H
 # content has not changed are dated back
 ECO_SUB_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk -f $(ECO_FLOW_DIR)/eco_flow.mk \
                ECO_SRC=$(ECO_SRC) ECO_PLANE_START=$(ECO_PLANE_START) ECO_PLANE_WORK=$(ECO_PLANE_WORK) \
-               ECO_TOP_WORK=$(ECO_TOP_WORK)
+               ECO_TOP_START=$(ECO_TOP_START) ECO_TOP_WORK=$(ECO_TOP_WORK)
 
 ECO_PLANE_SYNTH_INPUTS = $(call eco_files,dsk_plane) $(abspath $(ECO_SRC))/designs/dsk_plane.json \
                          $(FLOW_DIR)/dsk_plane/config.mk $(FLOW_DIR)/dsk_plane/setup.tcl $(FLOW_DIR)/tcl/scan.tcl \
                          $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_plane_func.sdc
 ECO_INPUTS             = $(ECO_FLOW_DIR)/tcl/eco_plane.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl
+# The repair's settings are hashed with its scripts through a file that holds
+# them, so that edits elsewhere in this file leave the repaired partition be
+ECO_REPAIR_SETTINGS    = $(ECO_PLANE_WORK)/repair_settings.txt
 ECO_REPAIR_INPUTS      = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl \
-                         $(ECO_FLOW_DIR)/eco_flow.mk
+                         $(ECO_REPAIR_SETTINGS)
 ECO_TOP_SYNTH_INPUTS   = $(eco_top_files) $(abspath $(ECO_SRC))/designs/dsk_top.json \
                          $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
-                         $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc \
-                         $(addprefix $(ECO_PLANE_VIEWS)/,dsk_plane.lef dsk_plane_slow.lib dsk_plane_fast.lib dsk_plane_typ.lib)
+                         $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
+ECO_TOP_SETTINGS       = $(ECO_TOP_WORK)/eco_settings.txt
+ECO_TOP_EDIT_INPUTS    = $(ECO_INPUTS) $(ECO_TOP_SETTINGS) $(ECO_PLANE_VIEWS)/dsk_plane.lef
+# The repair times the top against the ECO partition's views, and the GDS
+# takes in the ECO partition's
+ECO_TOP_REPAIR_INPUTS  = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl \
+                         $(FLOW_DIR)/tcl/clock_slew.tcl $(ECO_TOP_SETTINGS) $(ECO_PLANE_RESULTS)/6_final.gds \
+                         $(addprefix $(ECO_PLANE_VIEWS)/,dsk_plane_slow.lib dsk_plane_fast.lib dsk_plane_typ.lib)
 
 .PHONY: eco-plane eco-plane-synth eco-plane-route eco-plane-count eco-plane-scan eco-plane-views \
-        eco-top eco-top-synth eco-top-place eco-top-route
+        eco-top eco-top-synth eco-top-route
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -83,6 +108,8 @@ eco-plane-synth: eco-src
 
 eco-plane-route: eco-plane-synth
 	@test -f $(ECO_PLANE_START) || { echo "ECO FAIL missing start database $(ECO_PLANE_START)"; exit 1; }
+	@mkdir -p $(dir $(ECO_REPAIR_SETTINGS)); \
+	echo "margin $(ECO_SETUP_MARGIN) rounds $(ECO_REPAIR_ROUNDS) sequence $(ECO_SETUP_SEQUENCE)" > $(ECO_REPAIR_SETTINGS)
 	$(call redo_if_changed,$(ECO_PLANE_EDIT),$(ECO_INPUTS))
 	$(call redo_if_changed,$(ECO_PLANE_FINAL),$(ECO_REPAIR_INPUTS))
 	$(ECO_SUB_MAKE) $(ECO_PLANE_FINAL)
@@ -127,31 +154,42 @@ $(ECO_PLANE_VIEWS)/dsk_plane.lef: $(ECO_PLANE_FINAL) $(VIEW_INPUTS)
 # Top
 # ------------------------------------------------------------------------------
 
-# The top is built again from the patched RTL against the ECO partition's
-# views and GDS, in a work folder of its own. Its repair judges the slow and
-# fast corners, and a stage of its own then buffers any register clock pin
-# that is slow at the typical corner, where sign-off holds clock slew.
+# The top's change is an ECO on the signed-off top, as the partition's is:
+# the patched top is synthesized, its new and changed registers' cones are
+# taken into the routed top, which reads the ECO partition's abstract, and
+# the repair, with every signed-off cell in place, times it against the ECO
+# partition's views. A stage of its own then buffers any register clock pin
+# that is slow at the typical corner, where sign-off holds clock slew, and
+# the GDS takes in the ECO partition's. A top built anew from the patched RTL
+# had met timing on the earlier ECO partition's views, and on the present
+# ones its placement missed the lookup path by 1.06 ns and its global route
+# overflowed after repair.
 eco-top: eco-top-route
 
 eco-top-synth: eco-plane-views
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/1_2_yosys.v,$(ECO_TOP_SYNTH_INPUTS))
+	$(call redo_if_changed,$(ECO_TOP_SYNTH)/1_2_yosys.v,$(ECO_TOP_SYNTH_INPUTS))
 	$(ECO_TOP_ORFS) synth
 
-eco-top-place: eco-top-synth
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS))
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/3_3_place_gp.odb,$(TOP_PLACE_INPUTS))
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/3_5_place_dp.odb,$(TOP_DETAIL_INPUTS))
-	$(ECO_TOP_ORFS) place
-	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tcl/report_placed.tcl RUN_LOG_NAME_STEM=3_6_placed_timing
+eco-top-route: eco-top-synth
+	@test -f $(ECO_TOP_START) || { echo "ECO FAIL missing start database $(ECO_TOP_START)"; exit 1; }
+	@mkdir -p $(dir $(ECO_TOP_SETTINGS)); \
+	echo "bits $(ECO_TOP_SIM_BITS) margin $(ECO_SETUP_MARGIN) rounds $(ECO_TOP_REPAIR_ROUNDS) sequence $(ECO_SETUP_SEQUENCE)" \
+	  > $(ECO_TOP_SETTINGS)
+	$(call redo_if_changed,$(ECO_TOP_EDIT),$(ECO_TOP_EDIT_INPUTS))
+	$(call redo_if_changed,$(ECO_TOP_FINAL),$(ECO_TOP_REPAIR_INPUTS))
+	$(ECO_SUB_MAKE) $(ECO_TOP_FINAL)
 
-eco-top-route: eco-top-place
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_INPUTS))
-	$(call redo_if_changed,$(ECO_TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_INPUTS))
-	$(ECO_TOP_ORFS) finish
-	mkdir -p $(ECO_TOP_REPAIR)
-	cp $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_REPAIR)/6_1_fill.sdc
-	$(ECO_TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/repair_routed.tcl RUN_LOG_NAME_STEM=7_1_repair \
-	  REPAIR_SOURCE=$(ECO_TOP_RESULTS)/6_final.odb REPAIR_RESULT=$(ECO_TOP_REPAIR)/6_1_repair.odb
-	$(ECO_TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/clock_slew.tcl RUN_LOG_NAME_STEM=7_2_clock_slew \
-	  CORNERS=typ CLOCK_SOURCE=$(ECO_TOP_REPAIR)/6_1_repair.odb CLOCK_RESULT=$(ECO_TOP_REPAIR)/6_1_fill.odb
-	$(ECO_TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds
+$(ECO_TOP_EDIT): $(ECO_TOP_START) $(ECO_TOP_SYNTH)/1_synth.odb $(ECO_TOP_EDIT_INPUTS)
+	mkdir -p $(ECO_TOP_RESULTS)
+	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_plane.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  ECO_SOURCE=$(abspath $(ECO_TOP_START)) ECO_NETLIST=$(ECO_TOP_SYNTH)/1_synth.odb ECO_RESULT=$@ \
+	  ECO_SIM_BITS=$(ECO_TOP_SIM_BITS) ECO_REGION=0
+
+$(ECO_TOP_FINAL): $(ECO_TOP_EDIT) $(ECO_TOP_REPAIR_INPUTS)
+	cp $(dir $(ECO_TOP_START))6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_repair \
+	  ECO_SOURCE=$(abspath $(ECO_TOP_START)) REPAIR_SOURCE=$(ECO_TOP_EDIT) REPAIR_RESULT=$(ECO_TOP_RESULTS)/6_1_repair.odb \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_ROUNDS=$(ECO_TOP_REPAIR_ROUNDS) SETUP_MOVE_SEQUENCE=$(ECO_SETUP_SEQUENCE) SKIP_PIN_SWAP=1
+	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tcl/clock_slew.tcl RUN_LOG_NAME_STEM=7_3_clock_slew \
+	  CORNERS=typ CLOCK_SOURCE=$(ECO_TOP_RESULTS)/6_1_repair.odb CLOCK_RESULT=$(ECO_TOP_RESULTS)/6_1_fill.odb
+	$(ECO_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

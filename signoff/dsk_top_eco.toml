@@ -20,8 +20,8 @@ start       = "build/flow/dsk_top/results/ihp-sg13g2/dsk_top/repair/6_final.odb"
 
 [files]
 synth = "$top_results/base/1_2_yosys.v"
-odb   = "$top_results/repair/6_final.odb"
-gds   = "$top_results/repair/6_final.gds"
+odb   = "$top_results/eco/6_final.odb"
+gds   = "$top_results/eco/6_final.gds"
 
 # The extra rules are left out, as at a release of over 10,000 cells
 [decks]
@@ -51,14 +51,16 @@ lib  = { slow = "$plane_views/dsk_plane_slow.lib", typical = "$plane_views/dsk_p
 # Against the signed-off top
 # -----------------------------------------------------------------------------
 
-# The top is synthesized, placed and routed anew, so that only its ports,
-# pins and outline can be held. Its cells and their places are not.
+# The top's change is made on the signed-off top's routed layout, as the
+# partition's is, so that its placement, logic and clock tree are held
 [frozen]
 start  = "$start"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["u_regs.alarm_last*", "u_regs.tag_repeat*", "eco_clock_*", "u_regs.ack_rdata[24]$_SDFFCE_PN0P_", "u_regs.ack_rdata[25]$_SDFFCE_PN0P_", "u_regs.ack_rdata[26]$_SDFFCE_PN0P_", "u_regs.ack_rdata[27]$_SDFFCE_PN0P_", "u_merge.in_data[0][54]$_DFF_P_"]
+reason = "the repeated frame tag change adds the STATUS tag repeat bits (the u_regs alarm_last and tag_repeat registers, on a clock buffer of their own, eco_clock_*, fed by a leaf of the register tree), puts them into the read data registers of bits 24 to 27, and stitches the 8 new flops into a chain before u_merge.in_data[0][54], whose scan input is all that changes of that register"
 
-# Cells added, removed, resized or moved, recorded only. The 3% bound is held
-# by the partition, where the change is made on the routed layout.
+# Cells added, removed, resized or moved, recorded only. The 3% bound is
+# held by the partition, against whose cells the change is counted.
 [[goal]]
 figure = "eco_changed_pct"
 value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"

@@ -258,18 +258,23 @@ foreach inst [$block getInsts] {
 # removed again. Without it, cells that start together at the edge nearest
 # their inputs spill out of the area. Taps beside a driver inside the area
 # join it too, because the legalizer keeps other cells out of a region.
-lassign [snap_box_inwards $area] rx1 ry1 rx2 ry2
-set region [odb::dbRegion_create $block eco_room]
-odb::dbBox_create $region $rx1 $ry1 $rx2 $ry2
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region eco_room]
-foreach inst $eco::made {
-  set where [dict get $eco::home [$inst getName]]
-  if {$where eq "area"} {
-    $group addInst $inst
-  } else {
-    lassign $where x y
-    if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { $group addInst $inst }
+# ECO_REGION=0 leaves the region out, for new logic whose inputs lie so far
+# away that the spread draws it to one corner of the area.
+set use_region [expr {![info exists ::env(ECO_REGION)] || $::env(ECO_REGION) ne "0"}]
+if {$use_region} {
+  lassign [snap_box_inwards $area] rx1 ry1 rx2 ry2
+  set region [odb::dbRegion_create $block eco_room]
+  odb::dbBox_create $region $rx1 $ry1 $rx2 $ry2
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region eco_room]
+  foreach inst $eco::made {
+    set where [dict get $eco::home [$inst getName]]
+    if {$where eq "area"} {
+      $group addInst $inst
+    } else {
+      lassign $where x y
+      if {$x >= $rx1 && $x < $rx2 && $y >= $ry1 && $y < $ry2} { $group addInst $inst }
+    }
   }
 }
 
@@ -279,8 +284,10 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+if {$use_region} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 
 set outside 0
