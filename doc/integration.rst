@@ -241,9 +241,11 @@ top         9                          ``scan_in[9]``,            the ``pclk`` f
                                        ``scan_out[9]``
 ==========  =========================  =========================  ===========================
 
-The ECO partition's 16 new flops (the repeat check) join chain 1 ahead of
-``u_table.valid[11]``, so that chain grows from 981 to 997 flops while chain 0 is unchanged.
-A tester pattern for the ECO must be written for the ECO's chains.
+The ECO partition's 31 new flops (the repeat check) join chain 1 ahead of
+``u_table.from_pos[2]``, so that chain grows from 981 to 1,012 flops while chain 0 is unchanged.
+The ECO top's 8 new flops (the STATUS tag repeat bits) join chain 8 ahead of
+``u_merge.in_data[0][54]``, which grows from 866 to 874 flops. A tester pattern for the ECO
+must be written for the ECO's chains.
 
 No chain ends on the first stage of a synchronizer, so that the capture at ``scan_out`` never
 crosses clocks. ``scan_en`` and ``test_mode`` are both 0 in functional use and both held at 1
@@ -353,9 +355,12 @@ The ECO for the repeated frame tag is applied to a copy of the sources in ``buil
 (``make eco-src``), and ``make eco-bench``, ``make eco-coverage`` and ``make eco-mutants`` run the
 function checks on that copy. ``make eco-plane`` takes the change into the routed partition
 (``flow/tcl/eco_plane.tcl``) and repairs it with every signed-off cell in its place
-(``flow/tcl/eco_repair.tcl``), ``make eco-top`` builds the top again on the ECO
-partition's views and GDS, and ``make signoff-eco`` runs all of it with the ECO's sign-off
-configurations and flat timing on the ECO databases (``make flat-timing-eco``).
+(``flow/tcl/eco_repair.tcl``). ``make eco-top`` does the same on the signed-off top with the
+top's part of the change (the STATUS tag repeat bits), times the repair against the ECO
+partition's views, buffers any register clock pin that is slow at the typical corner
+(``flow/tcl/clock_slew.tcl``) and merges the ECO partition's GDS. ``make signoff-eco`` runs
+all of it with the ECO's sign-off configurations and flat timing on the ECO databases
+(``make flat-timing-eco``).
 ``make handoff HANDOFF_SET=eco`` then writes the ECO set, and fails until every one of its files
 exists and matches its sign-off report.
 

@@ -88,3 +88,9 @@ signoff,dsk_plane_eco,2026-12-23-eco-2 J recorded run (FAIL: setup),7942352,-0.2
 signoff,dsk_plane_eco,2026-12-23-eco-2 J release run (FAIL: setup),7942352,-0.296,-0.396,0.052,0,0,259468
 signoff,dsk_top_eco,2026-12-23-eco-2 (stopped in DRC; clock slew 152.68 ps at typ),7942352,,,,,,
 flat,dsk_top_eco,2026-12-23-eco-2 (both ECO levels flat; func slow setup; func fast hold),7942352,-0.296,-1.585,0.052,,,
+signoff,dsk_plane_eco,2026-12-23-eco-3 A recorded run (FAIL: lookup result output budget),a64ec5f,-0.000238,-0.000238,0.052,0,0,260343
+signoff,dsk_plane_eco,2026-12-23-eco-3 B recorded run (SIGNOFF PASS),787bca8,0.00169,0.000,0.052,0,0,260437
+signoff,dsk_plane_eco,2026-12-23-eco-3 B release run (signoff run --release; SIGNOFF PASS),91f107e,0.00169,0.000,0.052,0,0,260437
+place,dsk_top_eco,2026-12-23-eco-3 top built anew on the present ECO views (stopped: GRT-0116 after repair),aafdab1,-1.060,,0.021,,,
+eco,dsk_top_eco,2026-12-23-eco-3 ECO on the signed-off top (repair round 2 extraction; slow setup; fast hold),8bc84c1,0.131,0.000,0.088,,,
+flat,dsk_top_eco,2026-12-23-eco-3 (both ECO levels flat; func slow setup; func fast hold),8bc84c1,0.130,0.000,0.052,,,
