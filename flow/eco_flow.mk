@@ -94,7 +94,7 @@ ECO_TOP_REPAIR_INPUTS  = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/
                          $(addprefix $(ECO_PLANE_VIEWS)/,dsk_plane_slow.lib dsk_plane_fast.lib dsk_plane_typ.lib)
 
 .PHONY: eco-plane eco-plane-synth eco-plane-route eco-plane-count eco-plane-scan eco-plane-views \
-        eco-top eco-top-synth eco-top-route
+        eco-top eco-top-synth eco-top-route pictures-eco
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -193,3 +193,16 @@ $(ECO_TOP_FINAL): $(ECO_TOP_EDIT) $(ECO_TOP_REPAIR_INPUTS)
 	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tcl/clock_slew.tcl RUN_LOG_NAME_STEM=7_3_clock_slew \
 	  CORNERS=typ CLOCK_SOURCE=$(ECO_TOP_RESULTS)/6_1_repair.odb CLOCK_RESULT=$(ECO_TOP_RESULTS)/6_1_fill.odb
 	$(ECO_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Both ECO levels with the cells that their edits added drawn in red
+pictures-eco:
+	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tcl/picture.tcl RUN_LOG_NAME_STEM=picture_eco \
+	  PICTURE_SOURCE=6_final PICTURE_BOXES=$(ECO_PLANE_WORK)/picture_eco.txt PICTURE_NEW_CELLS=$(ECO_PLANE_RESULTS)/eco_cells.txt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_png.py $(ECO_PLANE_WORK)/picture_eco.txt $(PROJECT_ROOT)/runs/dsk_plane_eco.png
+	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tcl/picture.tcl RUN_LOG_NAME_STEM=picture_eco \
+	  PICTURE_SOURCE=6_final PICTURE_BOXES=$(ECO_TOP_WORK)/picture_eco.txt PICTURE_NEW_CELLS=$(ECO_TOP_RESULTS)/eco_cells.txt
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_png.py $(ECO_TOP_WORK)/picture_eco.txt $(PROJECT_ROOT)/runs/dsk_top_eco.png

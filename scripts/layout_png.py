@@ -26,6 +26,7 @@ styles = {
     "Metal5":    (5, 0xc07820, 0xc07820, 0),
     "TopMetal1": (6, 0x2048c0, 0x2048c0, 0),
     "pin":       (8, 0xd02020, 0xd02020, 0),
+    "new":       (9, 0xe00000, 0xe00000, 0),
 }
 
 layout = db.Layout()

@@ -16,14 +16,35 @@ proc emit {out kind box} {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# Cells named in PICTURE_NEW_CELLS, one name a line, are drawn as new, so that
+# an ECO's cells stand out
+set new_cells {}
+if {[info exists ::env(PICTURE_NEW_CELLS)] && $::env(PICTURE_NEW_CELLS) ne ""} {
+  set file [open $::env(PICTURE_NEW_CELLS)]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} { dict set new_cells $name 1 }
+  }
+  close $file
+  if {![dict size $new_cells]} { utl::error FLW 1200 "No cell named in $::env(PICTURE_NEW_CELLS)" }
+}
+
 emit $out die [$block getDieArea]
+set drawn_new 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     emit $out macro [$inst getBBox]
   } elseif {[$master isCore] && ![$master isFiller]} {
-    emit $out cell [$inst getBBox]
+    if {[dict exists $new_cells [$inst getName]]} {
+      emit $out new [$inst getBBox]
+      incr drawn_new
+    } else {
+      emit $out cell [$inst getBBox]
+    }
   }
+}
+if {$drawn_new != [dict size $new_cells]} {
+  utl::error FLW 1201 "$drawn_new of [dict size $new_cells] new cells found in the layout"
 }
 foreach blockage [$block getBlockages] {
   emit $out blockage [$blockage getBBox]
