@@ -82,8 +82,8 @@ SIGNOFF_FROZEN_STEPS = signoff-plane signoff-top scanshift scanshift-top xcheck 
 SIGNOFF_ECO_STEPS    = eco-bench eco-coverage eco-mutants signoff-plane-eco signoff-top-eco eco-plane-scan \
                        scanshift-top-eco xcheck-eco fpcheck-eco lookup-check-eco ir-sum-check-eco flat-timing-eco
 
-# Both levels to their repaired GDS, the ECO on the routed partition and the
-# top built again on its views, then every sign-off configuration and own
+# Both levels to their repaired GDS, the ECO on the routed partition and on the
+# routed top, then every sign-off configuration and own
 # check. The frozen design and the ECO are judged side by side, to keep the
 # two top DRC runs of about 2.5 h each from running one after the other.
 # Every step runs even when one fails, and the target fails at the end.
@@ -113,7 +113,7 @@ signoff-steps:
 	echo "make signoff: $(PART) PASS"
 
 # The repeated frame tag change alone: the patched copy, the ECO on the routed
-# partition, the top built again on its views, and its checks
+# partition and on the routed top, which are built first, and its checks
 .PHONY: signoff-eco signoff-plane-eco signoff-top-eco
 
 signoff-plane-eco signoff-top-eco: signoff-%-eco:
@@ -122,6 +122,7 @@ signoff-plane-eco signoff-top-eco: signoff-%-eco:
 	@tail -1 $(BUILD)/checks/signoff_$*_eco.log | grep -q "^SIGNOFF PASS"
 
 signoff-eco:
+	$(MAKE) repair-top
 	$(MAKE) eco-plane
 	$(MAKE) eco-top
 	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" PART=eco
