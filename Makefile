@@ -196,7 +196,8 @@ ir-sum-check:
 	scripts/ir_sum_check
 
 ir-sum-check-eco:
-	scripts/ir_sum_check --plane $(BUILD)/signoff/dsk_plane_eco/report.json --top $(BUILD)/signoff/dsk_top_eco/report.json
+	scripts/ir_sum_check --plane $(BUILD)/signoff/dsk_plane_eco/report.json --top $(BUILD)/signoff/dsk_top_eco/report.json \
+	  --plane-name dsk_plane_eco --top-name dsk_top_eco
 
 # The written top report with 31.2 mV on VDD must be refused
 ir-sum-check-cases:

@@ -368,27 +368,16 @@ exists and matches its sign-off report.
 =============
 
 The frozen design is signed off at both levels by one ``make signoff``, and
-``signoff run --release`` passed for both of its levels (README, Release 1.0). Its hand-off set
-is built with ``make handoff``. The figures of the block (slack, IR drop, utilization) are those
-of the runs that the README names, and no final slack is given here. The repeated frame tag
-change is built as an ECO at both levels but is not signed off. Its open items are listed with
-their figures and causes in ``signoff/pending``:
+``signoff run --release`` passed for both of its levels (README, Release 1.0). The repeated
+frame tag change is an ECO on the signed-off databases at both levels. Its recorded sign-off runs pass at both levels, and
+``signoff run --release`` passed for the ECO partition; the ECO top's release run passed every
+check but ``record``, which it reached before the recorded run had written three of its figures,
+and it waits to be run again (``signoff/pending``). Its hand-off
+set is built with ``make handoff HANDOFF_SET=eco``. The figures of the block (slack, IR drop,
+utilization) are those of the runs that the README names, and no final slack is given here.
 
-=====================================  =======================================================
-Item                                   Cause
-=====================================  =======================================================
-ECO partition setup                    the repeat count's input misses by 0.296 ns, because
-                                       13 new gates follow the descriptor tag and the
-                                       signed-off cells around them keep their places and
-                                       sizes
-ECO top clock slew                     one clock pin sees 152.68 ps at the typical corner,
-                                       against 150 ps, in the top's own rebuilt tree
-ECO top sign-off                       its DRC and record did not finish before the release
-ECO hand-off set                       built only as a trial, not compared with the sign-off
-                                       reports
-=====================================  =======================================================
-
-An integrator who takes the ECO set must take these misses with it. The frozen design's set is
-complete. The lookup result's output budget (section 4.2) holds by 2 ps at the partition, in the
-frozen design and in the ECO, so a change on the partition's side of that interface needs it
-measured again.
+The lookup result's output budget (section 4.2) holds by 2 ps at the partition, in the frozen
+design and in the ECO, so a change on the partition's side of that interface needs it measured
+again: the ECO's new flops alone, hung on the register tree's leaves, had moved the partition's
+mean clock arrival by 1.8 ps and broken it. The ECO's new flops therefore hang on clock buffers
+of their own.

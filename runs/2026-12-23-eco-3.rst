@@ -142,3 +142,29 @@ The three draws on the patched copy of commit a64ec5f are in design review
 section 4.3: 30 of 30 and 20 of 20 over the whole design, 27 of 30 and 19
 of 20 at the partition, 28 of 30 and 19 of 20 at the top, with each
 survivor argued there.
+
+6 Sign-off of the ECO top
+-------------------------
+
+``signoff run signoff/dsk_top_eco.toml --record`` on commit 4fdb08d gave
+SIGNOFF PASS with 31 checks: setup +0.131 ns, hold +0.088 ns, clock slew
+84.96 ps at the typical corner, frozen ports, pins, outline, placement,
+logic and clock tree held (85 cells added, 2 resized, 0 moved, 1.19% of the
+top's own 7,312 cells), coverage 100% of lines and branches, DRC with the
+kit's extra rules clean in 3 h 11 min. A ``--record --only`` run of the
+timing, size, power and layout checks wrote the first figures before it.
+
+``signoff run --release`` was started beside the recorded run, so that both
+would end before the landing. It passed 31 checks, DRC among them (2 h 57
+min), and failed ``record``: three figures that only the full run writes
+(``die_aspect``, ``eco_changed_pct``, ``timed_endpoints``) were not yet in
+``runs/signoff.csv`` when it ended. It was not run again; the row stays in
+``signoff/pending``.
+
+``make ir-sum-check-eco`` on the two recorded ECO runs gave 0.31% (VDD) and
+1.11% (VSS) of 1.2 V in all, and ``make handoff HANDOFF_SET=eco`` built the
+ECO set (25 files) and matched it with the partition's release run and the
+top's recorded run. The partition's recorded run read the GDS written before
+the rebuild of section 2, which holds the same layout but not the same
+bytes, so the set is compared with the partition's release run, which read
+the rebuilt one.

@@ -94,3 +94,5 @@ signoff,dsk_plane_eco,2026-12-23-eco-3 B release run (signoff run --release; SIG
 place,dsk_top_eco,2026-12-23-eco-3 top built anew on the present ECO views (stopped: GRT-0116 after repair),aafdab1,-1.060,,0.021,,,
 eco,dsk_top_eco,2026-12-23-eco-3 ECO on the signed-off top (repair round 2 extraction; slow setup; fast hold),8bc84c1,0.131,0.000,0.088,,,
 flat,dsk_top_eco,2026-12-23-eco-3 (both ECO levels flat; func slow setup; func fast hold),8bc84c1,0.130,0.000,0.052,,,
+signoff,dsk_top_eco,2026-12-23-eco-3 recorded run (SIGNOFF PASS),4fdb08d,0.131,0.000,0.088,0,0,126475
+signoff,dsk_top_eco,2026-12-23-eco-3 release run (FAIL: record only; 3 figures not yet recorded),4fdb08d,0.131,0.000,0.088,0,0,126475

@@ -44,3 +44,20 @@ dsk_top,setup_slack_ns,0.100118
 dsk_top,synth_cells,4054
 dsk_top,timed_endpoints,7065
 dsk_top,wire_length_um,1.07521e+06
+dsk_top_eco,bench_cycles_per_cell,4
+dsk_top_eco,bench_latency_cycles,13
+dsk_top_eco,cell_area_um2,126475
+dsk_top_eco,core_area_um2,4.84854e+06
+dsk_top_eco,die_area_um2,4.84854e+06
+dsk_top_eco,die_aspect,2.30126
+dsk_top_eco,eco_changed_pct,1.18982
+dsk_top_eco,excepted_endpoints,1656
+dsk_top_eco,exceptions,15
+dsk_top_eco,hold_slack_ns,0.087968
+dsk_top_eco,max_delays_ns,7.233
+dsk_top_eco,period_ns,7.233
+dsk_top_eco,power_mw,174.597
+dsk_top_eco,setup_slack_ns,0.131442
+dsk_top_eco,synth_cells,4173
+dsk_top_eco,timed_endpoints,7121
+dsk_top_eco,wire_length_um,1.11494e+06

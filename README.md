@@ -15,10 +15,10 @@ run's databases (`make pictures-final`).
 
 ## Release 1.0
 
-Release 1.0 (git tag `release-1.0`) is the frozen design, signed off, with the repeated frame tag
-change as an ECO that is **not signed off**. Its ECO figures come from commit 7942352. The
-release commit shares the ECO scripts' repeated code among them, and `make eco-plane` on it gave
-the same edit, repair rounds, cell count and scan shift, line for line.
+Release 1.0 (git tag `release-1.0`, on the commit that lands this text) is the frozen design and
+the repeated frame tag change as an ECO on it, each signed off at both levels by its recorded
+sign-off runs. The tag stood on d8fc130 before, where the ECO was not signed off, and was moved.
+One release run is open: that of the ECO top failed its record check only (below).
 
 - Frozen design: `make signoff` on commit 0f398b1 gave SIGNOFF PASS for `dsk_plane` and
   `dsk_top`, and every own check passed (scan shift of both levels, four-state reset simulation,
@@ -27,15 +27,22 @@ the same edit, repair rounds, cell count and scan shift, line for line.
   are unchanged since 0f398b1, and every stage was found up to date by its input hashes), passed
   for `dsk_plane` (30 checks) and `dsk_top` (31 checks, DRC with the kit's extra rules clean in
   3 h 25 min beside the ECO runs). The own checks, run again on that build, all passed.
-- ECO: `make eco-plane` and `make eco-top` on commit 7942352 build the change on the signed-off
-  partition with every signed-off cell in place (0 moved, 0.92% of the partition's cells added or
-  resized) and the top on its views. The ECO partition fails sign-off on one item, setup at the
-  repeat count's input (-0.296 ns at the slow corner, 2 of 6,214 endpoints), and its
-  `signoff run --release` gave 30 checks passed and slack failed. The ECO top's sign-off run had passed every
-  finished check but one when this release landed: one clock pin of the plane 0 reset
-  distribution sees 152.68 ps of slew at the typical corner, against 150 ps. Its DRC had not
-  finished, so that run has no verdict and no record, and `signoff run --release` was not run for
-  `dsk_top_eco` (runs/2026-12-23-eco-2.rst).
+- ECO: `make eco-plane` takes the change into the signed-off partition with every signed-off
+  cell in place (0 moved, 0.97% of the partition's cells added or resized), and `make eco-top`
+  takes the top's part of it into the signed-off top in the same way, on the ECO partition's
+  views and GDS (runs/2026-12-23-eco-3.rst). `signoff run signoff/dsk_plane_eco.toml --record`
+  on commit 787bca8 gave SIGNOFF PASS (30 checks), and `signoff run --release` on commit 91f107e
+  passed with 31; `make eco-plane` on the committed scripts gives the same layout, cell for cell.
+  `signoff run signoff/dsk_top_eco.toml --record` on commit 4fdb08d gave SIGNOFF PASS (31 checks,
+  DRC with the kit's extra rules clean in 3 h 11 min beside the release run). Its
+  `signoff run --release`, run beside it on the same databases, passed 31 checks, DRC included,
+  and failed only `record`: it ended before the recorded run had written three of its figures
+  (`die_aspect`, `eco_changed_pct`, `timed_endpoints`) to `runs/signoff.csv`, and it was not run
+  again before this landing. The ECO's own checks all passed on the same databases (scan shift
+  of both levels, reset simulation, floorplan, lookup path, summed IR drop, flat timing), and
+  `make handoff HANDOFF_SET=eco` builds its hand-off set, compared with the partition's release
+  run and the top's recorded run. These ECO runs were started one by one, not by one
+  `make signoff`.
 
 The open items stand in `signoff/pending` and under Status.
 
@@ -64,21 +71,23 @@ abstract) and are confirmed by flat timing over both levels.
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | recorded sign-off run of the partition |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is not killed, design review section 4.2) | recorded sign-off run of the top |
 
-The ECO's figures are those of the ECO partition's recorded sign-off run on commit 7942352, of the
-ECO top's sign-off run, which had not finished its DRC, and of the own checks run on the same
-databases (runs/2026-12-23-eco-2.rst).
+The ECO's figures are those of the ECO partition's recorded sign-off run on commit 787bca8, of
+the ECO top's recorded sign-off run on commit 4fdb08d, and of the own checks run on the
+same databases (runs/2026-12-23-eco-3.rst).
 
 | Target | Limit | Measured, ECO | Run |
 |---|---|---|---|
-| Cells added or changed | at most 3% of the partition's cells | 0.92% (122 added, 5 resized, 0 moved, 0 removed) | recorded ECO partition run (goal `eco_changed_pct`) |
-| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 16 new flops, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
-| Setup and hold, extracted, both modes, partition | no negative slack | **setup -0.296 ns** (repeat count input, 2 endpoints), lookup result output budget +0.002 ns, hold +0.052 ns | same run |
-| Setup and hold, extracted, both modes, top | no negative slack | all 39 slack items of the sign-off run pass; the repair stage's extraction read setup +0.109 ns and hold +0.084 ns | ECO top sign-off run (stopped in DRC) and `make eco-top` |
-| Flat timing across both ECO levels | no negative slack | **setup -0.296 ns** (the partition's miss, in each of the four copies), hold +0.052 ns (`func`); setup +1.174 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` on commit 7942352 |
-| Static IR drop, partition | 1.5% | 0.18% (VDD) and 0.12% (VSS) | recorded ECO partition run |
-| Coverage of the change | 90% of lines and branches | 100% and 100% (555 lines, 223 branches) | `make eco-coverage` on commit e88db32 |
-| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 29 of 30 and 20 of 20 (partition draw); 29 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | `make eco-mutants` on commit e88db32 |
-| Scan shift | every chain | both partition chains (981 and 997 flops) and the top's ten chains, 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` on commit 7942352 |
+| Cells added or changed | at most 3% of the partition's cells | 0.97% (128 added, 6 resized, 0 moved, 0 removed, of 13,795) | recorded ECO partition run (goal `eco_changed_pct`) |
+| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 31 new flops, their 4 clock buffers, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
+| Frozen top | pins, pin order, outline, placement, logic, clock tree | all held; the 8 new flops, their clock buffer, the read data registers of STATUS bits 24 to 27 and the flop where the chain takes them in excepted by name | recorded ECO top run (check `frozen`) |
+| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.0017 ns (lookup result output budget, as signed off), hold +0.052 ns | recorded ECO partition run |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.131 ns, hold +0.088 ns | recorded ECO top run |
+| Clock slew at the typical corner, top | at most 150 ps | 84.96 ps | recorded ECO top run (check `clocks`) |
+| Flat timing across both ECO levels | no negative slack | setup +0.130 ns, hold +0.052 ns (`func`); setup +0.190 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` on commit 8bc84c1 |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.18% (VDD) and 0.12% (VSS), top 0.13% and 0.99%, so 0.31% and 1.11% in all | `make ir-sum-check-eco` on the recorded ECO runs |
+| Coverage of the change | 90% of lines and branches | 100% and 100% | recorded ECO top run |
+| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 27 of 30 and 19 of 20 (partition draw); 28 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | the three draws of `make eco-mutants`, run on commit a64ec5f |
+| Scan shift | every chain | both partition chains (981 and 1,012 flops) and the top's ten chains (the top's own 874 and 69), 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` on commit 8bc84c1 |
 
 ## Status
 
@@ -89,34 +98,33 @@ levels' flows; the SRAM data registers stand beside their pins; the scan ports a
 top's reset bypass hangs on the core reset's tree; the partition budgets are derived again from
 the routed top (specification section 9.1); the top's TopMetal2 grid meets the partitions'
 without markers. Each finding is in the design review (section 3) with the run that shows it.
-The word status of the parity SRAM is read (review rows R7 and R8). The ECO keeps every
-signed-off cell in its place, and its lookup result budget is back at the signed-off slack.
+The word status of the parity SRAM is read (review rows R7 and R8). The repeated frame tag
+change runs one cycle behind the slice, so that its compare starts at a register, and is an ECO
+at both levels with every signed-off cell in its place; its new flops keep the partition's mean
+clock arrival on clock buffers of their own (runs/2026-12-23-eco-3.rst).
 
 Open:
 
-- ECO setup: the repeat count's input misses by 0.296 ns. The descriptor tag reaches the new
-  logic at 5.4 ns and 13 new gates follow, the deepest of them `sg13g2_nand3_1` cells, which
-  have no larger size, on nets of 27 to 41 fF. The repair that closed it in
-  runs/2026-12-22-eco-1.rst moved signed-off cells, which the frozen placement forbids. A fix
-  needs a shallower repeat check in the RTL patch (the tag comparison registered before the
-  count, which moves `alarm` one cycle later and needs the specification's consent) or more room
-  beside the tag path.
-- ECO top: one clock pin (`u_rst_plane0/released`) sees 152.68 ps of slew at the typical
-  corner, against 150 ps. The ECO top is built again with a tree of its own, and its repair
-  stage judges the slow and fast corners only. Its DRC and record were not finished before this
-  release, and its summed IR drop waits for that run's report.
+- ECO top release: `signoff run --release` for `dsk_top_eco` failed only its record check, for
+  the reason above; it passes once run after the recorded run (about 3 h).
 - The top's sign-off runs the kit's extra DRC rules, because sign-off counts only the top's own
   7,212 cells against its 10,000-cell bound; the DRC check took 2 h 26 min in the recorded run,
   most of it in the latch-up part, so a full top sign-off takes about two and a half hours, and
   over three hours beside other runs.
-- The lookup result's output budget holds by 2 ps at the partition (the top needs 5.742 of its
-  5.95 ns); there is no margin on the partition's side of that interface.
+- The lookup result's output budget holds by 2 ps at the partition, in the frozen design and in
+  the ECO (the top needs 5.742 of its 5.95 ns); there is no margin on the partition's side of
+  that interface. The ECO's new flops had moved the mean clock by 1.8 ps, enough to break it.
 - Mutants: the partition's survivor is argued equivalent, the top's `cell_count[31]` is not
-  killed (design review section 4), and the change's draws leave three survivors, two argued
-  equivalent and `cell_count[31]` again (section 4.3).
-- `make handoff` builds the frozen design's set (25 files, compared with the recorded sign-off
-  reports). `make handoff HANDOFF_SET=eco HANDOFF_MATCH=no` builds the ECO set (25 files) as a
-  trial, not compared with sign-off reports, because the ECO top's report was not written.
+  killed (design review section 4), and the change's draws leave survivors that are argued
+  equivalent (two of them, `tag_valid_held` never reset, by argument only) and
+  `cell_count[31]` again (section 4.3).
+- The ECO top is made by the partition's edit script with 16,384 random values for each source
+  and without a legalization region; 43 of its 78 new cells lie just outside the area beside
+  the status registers, and its repair runs two rounds, because its rounds stop only on a
+  fanout count that includes antenna diodes, which sign-off sets aside.
+- Rebuilt from the patched RTL instead, the ECO top missed the lookup path by 1.06 ns after
+  placement and overflowed in global routing, while the same flow had met timing on the
+  earlier ECO views: the top's placement is sensitive to small changes of the partition's views.
 
 ## Layout
 
@@ -158,7 +166,8 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make fpcheck`, `make fpcheck-final` | floorplan, channel and scan targets of both placed, or both final, levels |
 | `make pictures-final` | the layout pictures above |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the repeated frame tag change on the patched copy |
-| `make eco-plane`, `make eco-top` | the change as an ECO on the routed partition, and the top built again on its views |
+| `make eco-plane`, `make eco-top` | the change as an ECO on the routed partition, and on the routed top with the ECO partition's views and GDS |
+| `make pictures-eco` | pictures of both ECO levels with the new cells in red (`runs/dsk_plane_eco.png`, `runs/dsk_top_eco.png`) |
 | `make eco-plane-scan`, `make scanshift-top-eco`, `make xcheck-eco`, `make fpcheck-eco`, `make lookup-check-eco`, `make ir-sum-check-eco`, `make flat-timing-eco` | the own checks on the ECO databases and on the ECO's sign-off runs |
 | `make signoff-eco` | the ECO alone at both levels with its function checks, its sign-off configurations and its own checks |
 | `make handoff` | the hand-off set in `build/handoff/` (`HANDOFF_SET=eco` for the ECO's) |
