@@ -40,8 +40,9 @@ One release run is open: that of the ECO top failed its record check only (below
   (`die_aspect`, `eco_changed_pct`, `timed_endpoints`) to `runs/signoff.csv`, and it was not run
   again before this landing. The ECO's own checks all passed on the same databases (scan shift
   of both levels, reset simulation, floorplan, lookup path, summed IR drop, flat timing), and
-  `make handoff HANDOFF_SET=eco` builds its hand-off set, compared with the partition's release
-  run and the top's recorded run. These ECO runs were started one by one, not by one
+  `make handoff HANDOFF_SET=eco HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release`
+  builds its hand-off set, compared with the partition's release run and the top's recorded run
+  (the partition's recorded run read a GDS of the same layout written before the rebuild). These ECO runs were started one by one, not by one
   `make signoff`.
 
 The open items stand in `signoff/pending` and under Status.
