@@ -80,8 +80,8 @@ ECO_INPUTS             = $(ECO_FLOW_DIR)/tcl/eco_plane.tcl $(ECO_FLOW_DIR)/tcl/e
 # The repair's settings are hashed with its scripts through a file that holds
 # them, so that edits elsewhere in this file leave the repaired partition be
 ECO_REPAIR_SETTINGS    = $(ECO_PLANE_WORK)/repair_settings.txt
-ECO_REPAIR_INPUTS      = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl \
-                         $(ECO_REPAIR_SETTINGS)
+ECO_REPAIR_SCRIPTS     = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl
+ECO_REPAIR_INPUTS      = $(ECO_REPAIR_SCRIPTS) $(ECO_REPAIR_SETTINGS)
 ECO_TOP_SYNTH_INPUTS   = $(eco_top_files) $(abspath $(ECO_SRC))/designs/dsk_top.json \
                          $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
@@ -89,7 +89,7 @@ ECO_TOP_SETTINGS       = $(ECO_TOP_WORK)/eco_settings.txt
 ECO_TOP_EDIT_INPUTS    = $(ECO_INPUTS) $(ECO_TOP_SETTINGS) $(ECO_PLANE_VIEWS)/dsk_plane.lef
 # The repair times the top against the ECO partition's views, and the GDS
 # takes in the ECO partition's
-ECO_TOP_REPAIR_INPUTS  = $(ECO_FLOW_DIR)/tcl/eco_repair.tcl $(ECO_FLOW_DIR)/tcl/eco_logic.tcl $(FLOW_DIR)/tcl/common.tcl \
+ECO_TOP_REPAIR_INPUTS  = $(ECO_REPAIR_SCRIPTS) \
                          $(FLOW_DIR)/tcl/clock_slew.tcl $(ECO_TOP_SETTINGS) $(ECO_PLANE_RESULTS)/6_final.gds \
                          $(addprefix $(ECO_PLANE_VIEWS)/,dsk_plane_slow.lib dsk_plane_fast.lib dsk_plane_typ.lib)
 

@@ -27,23 +27,23 @@ One release run is open: that of the ECO top failed its record check only (below
   are unchanged since 0f398b1, and every stage was found up to date by its input hashes), passed
   for `dsk_plane` (30 checks) and `dsk_top` (31 checks, DRC with the kit's extra rules clean in
   3 h 25 min beside the ECO runs). The own checks, run again on that build, all passed.
-- ECO: `make eco-plane` takes the change into the signed-off partition with every signed-off
-  cell in place (0 moved, 0.97% of the partition's cells added or resized), and `make eco-top`
-  takes the top's part of it into the signed-off top in the same way, on the ECO partition's
-  views and GDS (runs/2026-12-23-eco-3.rst). `signoff run signoff/dsk_plane_eco.toml --record`
-  on commit 787bca8 gave SIGNOFF PASS (30 checks), and `signoff run --release` on commit 91f107e
-  passed with 31; `make eco-plane` on the committed scripts gives the same layout, cell for cell.
-  `signoff run signoff/dsk_top_eco.toml --record` on commit 4fdb08d gave SIGNOFF PASS (31 checks,
-  DRC with the kit's extra rules clean in 3 h 11 min beside the release run). Its
-  `signoff run --release`, run beside it on the same databases, passed 31 checks, DRC included,
-  and failed only `record`: it ended before the recorded run had written three of its figures
-  (`die_aspect`, `eco_changed_pct`, `timed_endpoints`) to `runs/signoff.csv`, and it was not run
-  again before this landing. The ECO's own checks all passed on the same databases (scan shift
-  of both levels, reset simulation, floorplan, lookup path, summed IR drop, flat timing), and
-  `make handoff HANDOFF_SET=eco HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release`
-  builds its hand-off set, compared with the partition's release run and the top's recorded run
-  (the partition's recorded run read a GDS of the same layout written before the rebuild). These ECO runs were started one by one, not by one
-  `make signoff`.
+- ECO: `make eco-plane` takes the change into the signed-off partition with every signed-off cell
+  in place (0 moved, 0.97% of the partition's cells added or resized), and `make eco-top` takes the
+  top's part of it into the signed-off top in the same way, on the ECO partition's views and GDS
+  (runs/2026-12-23-eco-3.rst). `signoff run signoff/dsk_plane_eco.toml --record` on commit 787bca8
+  gave SIGNOFF PASS (30 checks), and `signoff run --release` on commit 91f107e passed with 31;
+  `make eco-plane` on the committed scripts gives the same layout, cell for cell. `signoff run
+  signoff/dsk_top_eco.toml --record` on commit 4fdb08d gave SIGNOFF PASS (31 checks, DRC with the
+  kit's extra rules clean in 3 h 11 min beside the release run). Its `signoff run --release`, run
+  beside it on the same databases, passed 31 checks, DRC included, and failed only `record`: it
+  ended before the recorded run had written three of its figures (`die_aspect`, `eco_changed_pct`,
+  `timed_endpoints`) to `runs/signoff.csv`, and it was not run again before this landing. The ECO's
+  own checks all passed on the same databases (scan shift of both levels, reset simulation,
+  floorplan, lookup path, summed IR drop, flat timing), and `make handoff HANDOFF_SET=eco
+  HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release` builds its hand-off set, compared
+  with the partition's release run and the top's recorded run (the partition's recorded run read a
+  GDS of the same layout written before the rebuild). These ECO runs were started one by one, not
+  by one `make signoff`.
 
 The open items stand in `signoff/pending` and under Status.
 
