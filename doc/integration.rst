@@ -370,11 +370,10 @@ exists and matches its sign-off report.
 The frozen design is signed off at both levels by one ``make signoff``, and ``signoff run
 --release`` passed for both of its levels (README, Release 1.0). The repeated frame tag change is
 an ECO on the signed-off databases at both levels. Its recorded sign-off runs pass at both levels,
-and ``signoff run --release`` passed for the ECO partition; the ECO top's release run passed every
-check but ``record``, which it reached before the recorded run had written three of its figures,
-and it waits to be run again (``signoff/pending``). Its hand-off set is built with ``make handoff
-HANDOFF_SET=eco``. The figures of the block (slack, IR drop, utilization) are those of the runs
-that the README names, and no final slack is given here.
+and ``signoff run --release`` passed for the ECO partition and for the ECO top; no item is open in
+``signoff/pending``. Its hand-off set is built with ``make handoff HANDOFF_SET=eco``. The figures
+of the block (slack, IR drop, utilization) are those of the runs that the README names, and no
+final slack is given here.
 
 The lookup result's output budget (section 4.2) holds by 2 ps at the partition, in the frozen
 design and in the ECO, so a change on the partition's side of that interface needs it measured

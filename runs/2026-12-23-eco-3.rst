@@ -168,3 +168,6 @@ top's recorded run. The partition's recorded run read the GDS written before
 the rebuild of section 2, which holds the same layout but not the same
 bytes, so the set is compared with the partition's release run, which read
 the rebuilt one.
+
+The release run was made again after the recorded run, on commit 5274bbf,
+and passed (runs/2026-12-23-release-1.rst).

@@ -96,3 +96,4 @@ eco,dsk_top_eco,2026-12-23-eco-3 ECO on the signed-off top (repair round 2 extra
 flat,dsk_top_eco,2026-12-23-eco-3 (both ECO levels flat; func slow setup; func fast hold),8bc84c1,0.130,0.000,0.052,,,
 signoff,dsk_top_eco,2026-12-23-eco-3 recorded run (SIGNOFF PASS),4fdb08d,0.131,0.000,0.088,0,0,126475
 signoff,dsk_top_eco,2026-12-23-eco-3 release run (FAIL: record only; 3 figures not yet recorded),4fdb08d,0.131,0.000,0.088,0,0,126475
+signoff,dsk_top_eco,2026-12-23-release-1 release run (signoff run --release; SIGNOFF PASS),5274bbf,0.131,0.000,0.088,0,0,126475

@@ -17,8 +17,9 @@ run's databases (`make pictures-final`).
 
 Release 1.0 (git tag `release-1.0`, on the commit that lands this text) is the frozen design and
 the repeated frame tag change as an ECO on it, each signed off at both levels by its recorded
-sign-off runs. The tag stood on d8fc130 before, where the ECO was not signed off, and was moved.
-One release run is open: that of the ECO top failed its record check only (below).
+sign-off runs, and `signoff run --release` passes for all four sign-off configurations. The tag
+stood on d8fc130 before, where the ECO was not signed off, and was moved. No item is open in
+`signoff/pending`.
 
 - Frozen design: `make signoff` on commit 0f398b1 gave SIGNOFF PASS for `dsk_plane` and
   `dsk_top`, and every own check passed (scan shift of both levels, four-state reset simulation,
@@ -34,18 +35,17 @@ One release run is open: that of the ECO top failed its record check only (below
   gave SIGNOFF PASS (30 checks), and `signoff run --release` on commit 91f107e passed with 31;
   `make eco-plane` on the committed scripts gives the same layout, cell for cell. `signoff run
   signoff/dsk_top_eco.toml --record` on commit 4fdb08d gave SIGNOFF PASS (31 checks, DRC with the
-  kit's extra rules clean in 3 h 11 min beside the release run). Its `signoff run --release`, run
-  beside it on the same databases, passed 31 checks, DRC included, and failed only `record`: it
-  ended before the recorded run had written three of its figures (`die_aspect`, `eco_changed_pct`,
-  `timed_endpoints`) to `runs/signoff.csv`, and it was not run again before this landing. The ECO's
-  own checks all passed on the same databases (scan shift of both levels, reset simulation,
-  floorplan, lookup path, summed IR drop, flat timing), and `make handoff HANDOFF_SET=eco
-  HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release` builds its hand-off set, compared
-  with the partition's release run and the top's recorded run (the partition's recorded run read a
-  GDS of the same layout written before the rebuild). These ECO runs were started one by one, not
-  by one `make signoff`.
+  kit's extra rules clean in 3 h 11 min beside another run). `signoff run --release` for
+  `dsk_top_eco` on commit 5274bbf passed with 32 checks, `record` among them (2 h 24 min, DRC
+  clean), on a database byte for byte equal to the recorded run's
+  (runs/2026-12-23-release-1.rst). The ECO's own checks all passed on the same databases (scan
+  shift of both levels, reset simulation, floorplan, lookup path, summed IR drop, flat timing),
+  and `make handoff HANDOFF_SET=eco HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release`
+  builds its hand-off set, compared with the partition's release run and the top's recorded run
+  (the partition's recorded run read a GDS of the same layout written before the rebuild).
+  These ECO runs were started one by one, not by one `make signoff`.
 
-The open items stand in `signoff/pending` and under Status.
+The items that stay open without failing a check are listed under Status.
 
 ## Targets
 
@@ -106,8 +106,6 @@ clock arrival on clock buffers of their own (runs/2026-12-23-eco-3.rst).
 
 Open:
 
-- ECO top release: `signoff run --release` for `dsk_top_eco` failed only its record check, for
-  the reason above; it passes once run after the recorded run (about 3 h).
 - The top's sign-off runs the kit's extra DRC rules, because sign-off counts only the top's own
   7,212 cells against its 10,000-cell bound; the DRC check took 2 h 26 min in the recorded run,
   most of it in the latch-up part, so a full top sign-off takes about two and a half hours, and
@@ -126,6 +124,10 @@ Open:
 - Rebuilt from the patched RTL instead, the ECO top missed the lookup path by 1.06 ns after
   placement and overflowed in global routing, while the same flow had met timing on the
   earlier ECO views: the top's placement is sensitive to small changes of the partition's views.
+- The ECO edit rules name their start database and synthesized netlist by date, besides their
+  hashed inputs: `make eco-top` redid the ECO top's edit and repair once (13 min) with no
+  committed input changed, and gave the same database byte for byte
+  (runs/2026-12-23-release-1.rst).
 
 ## Layout
 
