@@ -4,8 +4,9 @@ Release runs and a clean rebuild
 runs/2026-12-23-eco-3.rst left one item open: the ECO top's ``signoff run
 --release``, which had run beside the recorded run and reached its
 ``record`` check before that run had written three of its figures. This
-record gives that release run made again on commit 5274bbf, at eight
-threads.
+record gives that release run made again, and ``make signoff`` from a clean
+clone of the same commit. Both ran on commit 5274bbf, side by side, the
+flow at eight threads.
 
 1 ECO top database
 ------------------
@@ -35,3 +36,40 @@ Setup +0.131 ns, hold +0.088 ns, 1.19% of the top's cells added or changed,
 the same figures as the recorded run. ``signoff/pending`` holds no row
 after it.
 
+
+3 Clean rebuild
+---------------
+
+A clean clone of commit 5274bbf, with its ``build`` linked to an empty
+folder, ran ``make signoff`` from 09:46 to 14:02 (4 h 16 min): both levels,
+the ECO partition and the ECO top were built by 11:07, and the sign-off runs
+and own checks of the frozen design and of the ECO then ran side by side,
+beside the release run of section 2. It ended ``make signoff: PASS``:
+
+==============================  ==============================================
+Step                            Result
+==============================  ==============================================
+``signoff-plane``               SIGNOFF PASS, 29 checks (``frozen``, ``record``
+                                and three others not applicable)
+``signoff-top``                 SIGNOFF PASS, 30 checks
+``signoff-plane-eco``           SIGNOFF PASS, 30 checks
+``signoff-top-eco``             SIGNOFF PASS, 31 checks
+ECO bench, coverage, mutants    partial runs of those checks, each passed
+own checks, both parts          scan shift of both levels, reset simulation,
+                                floorplan of both levels, lookup path (+0.396
+                                and +0.398 ns), summed IR drop (0.31% and
+                                1.11% in both parts), flat timing: all PASS
+==============================  ==============================================
+
+The four routed databases (``6_final.odb`` of the repaired partition, the
+repaired top, the ECO partition and the ECO top) and the partitions' timing
+views are byte for byte the ones of the working build that the recorded and
+release runs read. Every figure of the four reports equals the working
+build's but the RTL simulation time, and the recorded runs wrote
+``runs/signoff.csv`` again byte for byte. The flat timing of the frozen
+design gave setup +0.100 ns and hold +0.052 ns in ``func``, +0.666 ns and
++0.052 ns in ``shift``, as before.
+
+The clean clone's release runs were not made; those of the working build
+(runs/2026-12-23-eco-2.rst, runs/2026-12-23-eco-3.rst and section 2) read
+the same databases.

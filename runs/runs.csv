@@ -97,3 +97,7 @@ flat,dsk_top_eco,2026-12-23-eco-3 (both ECO levels flat; func slow setup; func f
 signoff,dsk_top_eco,2026-12-23-eco-3 recorded run (SIGNOFF PASS),4fdb08d,0.131,0.000,0.088,0,0,126475
 signoff,dsk_top_eco,2026-12-23-eco-3 release run (FAIL: record only; 3 figures not yet recorded),4fdb08d,0.131,0.000,0.088,0,0,126475
 signoff,dsk_top_eco,2026-12-23-release-1 release run (signoff run --release; SIGNOFF PASS),5274bbf,0.131,0.000,0.088,0,0,126475
+signoff,dsk_plane,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.002,0.000,0.052,0,0,257347
+signoff,dsk_top,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.100,0.000,0.088,0,0,124961
+signoff,dsk_plane_eco,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.00169,0.000,0.052,0,0,260437
+signoff,dsk_top_eco,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.131,0.000,0.088,0,0,126475

@@ -43,7 +43,11 @@ stood on d8fc130 before, where the ECO was not signed off, and was moved. No ite
   and `make handoff HANDOFF_SET=eco HANDOFF_ECO_PLANE_SIGNOFF=build/signoff/dsk_plane_eco_release`
   builds its hand-off set, compared with the partition's release run and the top's recorded run
   (the partition's recorded run read a GDS of the same layout written before the rebuild).
-  These ECO runs were started one by one, not by one `make signoff`.
+- Rebuild: `make signoff` from a clean clone of commit 5274bbf, with an empty build folder, built
+  both levels and the ECO at both levels and passed every step in 4 h 16 min (SIGNOFF PASS for
+  all four configurations, every own check PASS). Its four routed databases are byte for byte
+  the ones that the recorded and release runs read, and its recorded runs wrote
+  `runs/signoff.csv` again unchanged (runs/2026-12-23-release-1.rst).
 
 The items that stay open without failing a check are listed under Status.
 
