@@ -44,6 +44,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/eco_flow.mk
+include flow/spare_flow.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -51,6 +52,7 @@ include flow/eco_flow.mk
 
 # ci-early runs the partition through global placement first (ci-flow)
 ci: test coverage xcheck
+	$(MAKE) rev2-bench
 	$(MAKE) ci-early
 	scripts/scanshift $(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) fpcheck-bad
@@ -58,6 +60,7 @@ ci: test coverage xcheck
 	$(MAKE) lookup-check-bad LOOKUP_DB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) ir-sum-check-cases
 	$(MAKE) flat-timing-bad
+	$(MAKE) spare-check-bad
 
 clean:
 	rm -rf $(BUILD)/signoff
@@ -126,6 +129,34 @@ signoff-eco:
 	$(MAKE) eco-plane
 	$(MAKE) eco-top
 	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_ECO_STEPS)" PART=eco
+
+# -----------------------------------------------------------------------------
+# Release 1.1
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-1.1 signoff-plane-spare signoff-top-spare
+
+signoff-plane-spare signoff-top-spare: signoff-%-spare:
+	@mkdir -p $(BUILD)/checks
+	$(SIGNOFF) run signoff/dsk_$*_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/checks/signoff_$*_spare.log
+	@tail -1 $(BUILD)/checks/signoff_$*_spare.log | grep -q "^SIGNOFF PASS"
+
+# The top's run reads the partition's GDS and needs its whole run first
+SIGNOFF_SPARE_STEPS = signoff-plane-spare signoff-top-spare spare-plane-scan spare-top-scan xcheck-eco fpcheck-spare \
+                      lookup-check-spare ir-sum-check-spare flat-timing-spare spare-check spare-check-bad
+
+# Release 1.0's databases, the spares on them at both levels, then every
+# sign-off configuration and own check of the base with spares
+signoff-1.1:
+	$(MAKE) plane-views
+	$(MAKE) repair-top
+	$(MAKE) eco-plane
+	$(MAKE) eco-top
+	$(MAKE) spare-top
+	@mkdir -p $(BUILD)/checks
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_SPARE_STEPS)" PART=spare \
+	   SPARE_CHECK_SHORT_DB=$(SPARE_PLANE_FINAL) 2>&1 | tee $(BUILD)/checks/signoff_spare.log; \
+	 test $${PIPESTATUS[0]} -eq 0 && echo "make signoff-1.1: PASS" || { echo "make signoff-1.1: FAIL"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -431,3 +431,101 @@ held at 0) and stays listed as the same weakness of the bench.
 
 Both restricted draws keep ``dsk_parity_check`` as written, so the OR of the repeat flag into the
 alarm register is not mutated by them. The directed runs for seven and eight repeats check it.
+
+4.4 Revision 2
+--------------
+
+Revision 2 is drawn three times on its patched copy, as the repeated frame tag change was: over
+the whole design at the top, and at each level with every module that revision 2 leaves as it
+was kept as written (``make rev2-mutants``). The figures below are those of the three draws run
+on the patches that this section was committed with.
+
+==========================  ==================  ================  ================================
+Draw                        Whole design        Control           Survivors
+==========================  ==================  ================  ================================
+top, whole design           29 of 30 caught     20 of 20 caught   number 25 (5 and 15 set aside by
+                                                                  sign-off's rule and redrawn)
+partition, revision 2       29 of 30 caught     20 of 20 caught   number 7
+top, revision 2             30 of 30 caught     17 of 20 caught   numbers 92, 97 and 105
+                            (23 proved
+                            equivalent)
+==========================  ==================  ================  ================================
+
+A first draw left three more, which the bench's single-word error rotations and the first
+flagged slice of each cell now catch. Every verdict below is an argument, and none was proved.
+
+Number 7 removes the reset of the upstream error record. A core reset always unlocks the
+aligner, the record is cleared in every cycle while the aligner is unlocked, and at least two
+slices are judged before the first locked one, so the reset value cannot reach ``alarm``.
+
+Number 92 holds ``cell_count[31]`` at 0 and is the survivor of section 4.2 and row V4.
+
+Number 97 inverts the descriptor's error flag as written at word 2. The flag is read only
+through a match, and no match can select the new entry before word 3 has written the flag again.
+
+Number 105 holds the framing term of the marker check at 1. Outside a slice its value reaches
+only accumulators that restart at word 0 and readers that sample at words 2 and 3.
+
+Number 25 holds the prune of entry 38 at 0 in plane 1's unchanged descriptor table. A stale entry
+is freed by the next good read on a live plane and by the rejoin flush on an excluded one, so
+the mutant is masked but not equivalent, and no test shows it.
+
+The bench checks that a drop sets ALARM bit 4 + *p* only while LIVE bit *p* reads 1, but not in
+which cycle of the drop path LIVE is sampled: a copy of the RTL that sampled LIVE one cycle late
+passed.
+
+5 Findings of the Review of Release 1.0
+=======================================
+
+The review of release 1.0 found the items below. Each was fixed at its cause for release 1.1,
+and the last column names the run or file that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 32 34
+
+   * - No.
+     - Failing case and cause
+     - Fix
+     - Shown by
+   * - V1
+     - The README named release 1.0 by the git tag ``release-1.0``, which exists only in the
+       repository where it was made, so the landed repository had no name for it.
+     - The README's release table names every release by the commit that holds it, with what
+       it holds and its sign-off runs, and says how an earlier release is built. A later
+       checkout still rebuilds release 1.0 with ``make signoff``.
+     - README, section Releases
+   * - V2
+     - The partition met its lookup result output budget by 2 ps, and the top used 5.742 ns
+       and 5.942 ns of its 5.95 ns in its two runs, so neither side of that interface kept
+       margin. The 0.21 ns that the whole path had to spare lay on the top's side.
+     - The split is derived again in specification section 9.2 from the measured paths of
+       both levels and the flat path, and release 1.1's partition configurations give the
+       lookup result 5.85 ns of output delay.
+     - specification section 9.2
+   * - V3
+     - ``make eco-top`` redid the ECO top's edit once with no committed input changed, because
+       its rules named the start and synthesized databases by date besides their hashed
+       inputs.
+     - Stages that start from a database hash that database by content and never date it
+       back (``redo_if_changed_db`` in ``flow/flow.mk``), and their own rules name only their
+       scripts. The ECO stages and every stage of release 1.1 are written so.
+     - a second ``make`` on an unchanged checkout redoes nothing (runs/2026-12-23-spare-1.rst)
+   * - V4
+     - The top's mutant ``cell_count[31]`` survives, because the bench cannot send 2^31 cells.
+     - The argument is kept. A directed case that loads the counter near its wrap cannot be
+       written from the bench: the bench may not reach inside the design (sign-off's bench
+       rules), the counter has no load or preset, and the RTL has no scan chain through which
+       a test could set it, since the chains are stitched by the flow. Sending 2^31 cells
+       takes 8.6 x 10^9 cycles, about 62 s at 138.24 MHz, against the 40 s of simulation that
+       all bench runs may take together. The survivor stays listed in section 4.2.
+     - section 4.2
+   * - V5
+     - 43 of the ECO top's 78 new cells lay outside the area beside the status registers, its
+       repair stopped on a fanout count that included antenna diodes, and the frozen
+       exceptions named the chain's insertion flop by hand.
+     - The spare stage places its islands by rule (a hexagonal grid and the logic cell
+       nearest each grid point), adds no repair, names every cell and net it makes
+       ``spare_*``, and ends the chains with the spare flops, so that the only exceptions of
+       its ``[frozen]`` tables are that prefix and the scan-out ports that the rule moves.
+     - specification section 7.3, ``signoff/dsk_plane_spare.toml``, ``signoff/dsk_top_spare.toml``

@@ -364,7 +364,32 @@ all of it with the ECO's sign-off configurations and flat timing on the ECO data
 ``make handoff HANDOFF_SET=eco`` then writes the ECO set, and fails until every one of its files
 exists and matches its sign-off report.
 
-12 Open Items
+12 Spare Cells
+==============
+
+Release 1.1 adds islands of spare cells to release 1.0's ECO partition and ECO top, so that a
+later change can be made in metal only. Their contents, grid and reach are given in the
+specification (Egress Plane Deskewer Specification, section 7.3). ``make spare-plane`` places
+them in the routed ECO partition and ``make spare-top`` in the routed ECO top, on the views and
+GDS of the partition with spares (``make spare-plane-views``). Every signed-off cell keeps its
+place, and the partition's pins, their order and its outline are unchanged, so all four
+instances stay one master.
+
+The stage runs in three steps. A session of its own measures the register tree's clock
+arrivals on the start's extraction (``flow/tcl/clock_arrivals.tcl``). The spare stage
+(``flow/tcl/spare_place.tcl``) then places, ties, clocks and stitches the islands with every
+signed-off cell locked, and routes the new nets as an ECO on the whole database, after which
+the flow writes the final report and GDS. The router may move wires of nets next to the new
+ones. Routing the new nets alone, with every other wire held as a special wire, left 155 spacing
+faults and shorts on Metal2 at the spare cells' pins, because the router places its pin access
+vias without regard to held wires (runs/2026-12-24-spare-1.rst).
+
+An integrator sees the spares only as added cells inside the partition and the top. The spare
+flops lengthen the partition's chains by 24 flops each and the top's chain 8 by the top's
+spares, and the scan-out ports now follow the last spare flop. A used spare flop is rewired at
+its data, reset and output and keeps its clock and chain position.
+
+13 Open Items
 =============
 
 The frozen design is signed off at both levels by one ``make signoff``, and ``signoff run

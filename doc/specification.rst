@@ -480,6 +480,62 @@ plane 0 lie east of the keep-out, and its lanes run north in the 330 um band bes
 longest read bus, from plane 3, is about 1.5 mm. The top routes on Metal1 to TopMetal1, with
 TopMetal2 for power only.
 
+7.3 Spare Cells
+---------------
+
+Release 1.1 carries islands of spare cells in both levels, so that a late change can be made in
+metal and via layers only. Every island holds the cells listed below, chosen for the changes
+that this design can expect: a register with its reset, gates to form and steer its input, a
+buffer and a hold delay cell for timing repair, and an antenna diode, because a change in metal
+only cannot add one.
+
+=========================  =====  ==============================================
+Cell                       Count  Use
+=========================  =====  ==============================================
+``sg13g2_sdfrbpq_1``       1      register with reset, the design's own scan flop
+``sg13g2_nand2_1``         2      gates
+``sg13g2_nor2_1``          2      gates
+``sg13g2_inv_1``           2      inverters
+``sg13g2_mux2_1``          1      hold or load of a register's input
+``sg13g2_xnor2_1``         1      compare and parity
+``sg13g2_buf_2``           1      buffer
+``sg13g2_dlygate4sd3_1``   1      hold delay
+``sg13g2_antennanp``       1      antenna diode, left unconnected
+``sg13g2_tielo``,          3, 1   ties of the spare inputs, at most eight loads each
+``sg13g2_tiehi``
+=========================  =====  ==============================================
+
+Every spare input is tied, the gates' inputs and the flop's data low and its reset high, and
+every spare output is open. The spare flop is clocked and on a chain like every other flop. Its
+scan enable comes from the nearest scan enable net, and its clock from a net of the register
+tree, straight on a leaf or through one tap cell (``sg13g2_buf_2``, ``sg13g2_buf_8``,
+``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd3_1``), whichever brings it nearest the mean
+clock arrival of the level's flops at the slow corner. The spare flops end the chains: each
+chain's last flop drives a ``sg13g2_buf_1`` beside it, which feeds the spare flops of its share
+of the islands in turn and then the scan-out port buffer, so that no signed-off flop's scan input
+and no critical output net changes. A used spare flop needs only its data, reset and output
+rewired. Every spare cell and net is named ``spare_N_*`` after its island *N*.
+
+The islands stand on a hexagonal grid whose covering radius is the bound on the distance from a
+logic cell to its nearest island less a 10 um margin for the island's own spread. Each grid
+point with logic within that radius takes the logic cell nearest to it as its island's centre,
+so that the island stands on open rows, and logic still beyond the radius gets an island of its
+own, farthest first. The island's cells are legalized into free sites with every signed-off cell
+held, and distances count from the centre of the island's cells. The figures of both levels are
+listed below (run records runs/2026-12-24-spare-1.rst).
+
+=============================  =============================  =============================
+Figure                         Partition                      Top
+=============================  =============================  =============================
+bound                          100 um                         150 um
+grid, along and between rows   156 x 135 um                   242 x 210 um
+islands                        48 (40 on the grid)            not yet built
+largest distance measured      91.4 um                        not yet built
+spare cell area                10,201 um2: 2.0% of the cell   not yet built
+                               area with the SRAMs, 3.9% of
+                               the standard cells
+=============================  =============================  =============================
+
 8 Power
 =======
 
@@ -570,6 +626,24 @@ its pins within 7.233 - 0.22 - 5.95 = 1.063 ns of its mean register clock, which
 0.002 ns at sign-off (runs/2026-12-22-plane-route-2.rst). The top needs 5.742 ns in plane 2's
 context, 0.208 ns inside the budget. The partition's side therefore closes with almost no
 margin on this interface. In ``shift`` every partition port has 25% of 40 ns.
+
+9.2 Lookup Result in Release 1.1
+--------------------------------
+
+The lookup result runs from the partition's ``head_tag``, ``lkp_hit``, ``head_vld`` and ``lead``
+registers to the controller's registers in the top within one cycle. In release 1.0 the whole
+path had about 0.21 ns to spare, and all of it lay on the top's side. The partition met its
+output delay of 5.95 ns by 0.002 ns, and the top needed 5.742 ns of it in plane 2's context
+(section 9.1). The first routed top had needed 5.942 ns.
+
+Release 1.1 splits the cycle anew, with 5.85 ns of output delay on the four ports. The
+partition must then put the result on its pins within 7.233 - 0.22 - 5.85 = 1.163 ns of its mean
+register clock, which gives it about 0.1 ns of margin on release 1.0's path, and the top keeps
+5.85 - 5.742 = 0.108 ns of margin on its measured need. Both levels' sign-off runs of release 1.1
+time the partition against 5.85 ns, read in ``constraints/dsk_plane_lookup_r11.sdc``. Release
+1.0's constraints and configurations keep 5.95 ns, so that it is still judged as it was signed
+off. The top's need in release 1.1 is measured again on its sign-off run
+(``flow/tcl/measure_budgets.tcl``), and flat timing across both levels times the whole path.
 
 10 Protocol Model Check
 =======================

@@ -12,7 +12,8 @@ ECO_SRC     := $(ECO_BUILD)/src
 ECO_TREES   := rtl tb model doc designs
 ECO_PATCHES := eco/repeat_tag_spec.patch eco/repeat_tag_rtl.patch eco/repeat_tag_bench.patch
 
-.PHONY: eco-src eco-bench eco-coverage eco-mutants eco-work eco-patch
+.PHONY: eco-src eco-bench eco-coverage eco-mutants eco-work eco-patch \
+        rev2-src rev2-bench rev2-coverage rev2-mutants rev2-work rev2-patch
 
 # -----------------------------------------------------------------------------
 # Patched copy
@@ -38,6 +39,82 @@ eco-src:
 	else \
 	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched copy written"; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Revision 2, on top of the repeated frame tag change
+# -----------------------------------------------------------------------------
+
+REV2_BUILD   := $(BUILD)/rev2
+REV2_SRC     := $(REV2_BUILD)/src
+REV2_PATCHES := $(ECO_PATCHES) eco/rev2_spec.patch eco/rev2_rtl.patch eco/rev2_bench.patch
+
+# REV2_PARTIAL=1 leaves out a patch that is not yet written, while the others
+# are worked on
+
+rev2-src:
+	rm -rf $(REV2_SRC).new
+	mkdir -p $(REV2_SRC).new
+	cp -r $(ECO_TREES) $(REV2_SRC).new/
+	@for patch in $(REV2_PATCHES); do \
+	  if [ ! -f $$patch ] && [ -n "$(REV2_PARTIAL)" ]; then echo "ECO PARTIAL $$patch left out"; continue; fi; \
+	  echo "applying $$patch"; \
+	  if ! patch -d $(REV2_SRC).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
+	    echo "ECO FAIL $$patch does not apply to the checkout"; exit 1; \
+	  fi; \
+	done
+	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(REV2_SRC)/\1/#' $(REV2_SRC).new/designs/*.json
+	@if diff -r -q $(REV2_SRC).new $(REV2_SRC) >/dev/null 2>&1; then \
+	  rm -rf $(REV2_SRC).new; echo "revision 2 copy unchanged"; \
+	else \
+	  rm -rf $(REV2_SRC); mv $(REV2_SRC).new $(REV2_SRC); echo "revision 2 copy written"; \
+	fi
+
+rev2-bench: rev2-src
+	$(SIGNOFF) run signoff/dsk_top_metal.toml --only lock,design,bench -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/dsk_plane_metal.toml --only lock,design,bench -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/bench_plane
+
+rev2-coverage: rev2-src
+	$(SIGNOFF) run signoff/dsk_top_metal.toml --only coverage -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/coverage_top
+
+rev2-mutants: rev2-src
+	$(SIGNOFF) run signoff/dsk_top_metal.toml --only mutants -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/mutants_top
+	$(SIGNOFF) run eco/dsk_plane_rev2_draw.toml --only mutants -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/mutants_plane_draw
+	$(SIGNOFF) run eco/dsk_top_rev2_draw.toml --only mutants -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/mutants_top_draw
+
+# a/ holds the checkout with the repeated frame tag change and b/ adds
+# revision 2, to be edited by hand
+rev2-work:
+	rm -rf $(REV2_BUILD)/a $(REV2_BUILD)/b
+	mkdir -p $(REV2_BUILD)/a
+	cp -r $(ECO_TREES) $(REV2_BUILD)/a/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(REV2_BUILD)/a -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; \
+	done
+	cp -r $(REV2_BUILD)/a $(REV2_BUILD)/b
+	@for patch in $(filter-out $(ECO_PATCHES),$(REV2_PATCHES)); do \
+	  if [ -f $$patch ]; then patch -d $(REV2_BUILD)/b -p1 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; fi; \
+	done; \
+	if find $(REV2_BUILD)/b -name '*.rej' | grep .; then echo "ECO FAIL merge the rejected hunks above"; exit 1; fi
+
+# One patch is written again from the difference of a/ and b/: PART=spec, rtl or bench
+REV2_TREES_spec  = doc
+REV2_TREES_rtl   = rtl designs
+REV2_TREES_bench = model tb
+
+rev2-patch:
+	@test -n "$(REV2_TREES_$(PART))" || { echo "give PART=spec, rtl or bench"; exit 1; }
+	@patch=eco/rev2_$(PART).patch; \
+	printf '%s\n' "# -----------------------------------------------------------------------------" \
+	  "# rev2_$(PART).patch" "# $(REV2_TITLE_$(PART))" \
+	  "# -----------------------------------------------------------------------------" "" > $$patch.new; \
+	( cd $(REV2_BUILD) && for tree in $(REV2_TREES_$(PART)); do \
+	    git diff --no-index --no-prefix a/$$tree b/$$tree; test $$? -le 1 || exit 1; \
+	  done ) >> $$patch.new || exit 1; \
+	mv $$patch.new $$patch
+
+REV2_TITLE_spec  = Specification and interface of revision 2
+REV2_TITLE_rtl   = RTL of revision 2
+REV2_TITLE_bench = Bench and reference model of revision 2
 
 # -----------------------------------------------------------------------------
 # Function checks on the patched copy

@@ -86,11 +86,12 @@ ECO_TOP_SYNTH_INPUTS   = $(eco_top_files) $(abspath $(ECO_SRC))/designs/dsk_top.
                          $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
                          $(FLOW_DIR)/tcl/scan.tcl $(FLOW_DIR)/tcl/common.tcl $(PROJECT_ROOT)/constraints/dsk_top_func.sdc
 ECO_TOP_SETTINGS       = $(ECO_TOP_WORK)/eco_settings.txt
-ECO_TOP_EDIT_INPUTS    = $(ECO_INPUTS) $(ECO_TOP_SETTINGS) $(ECO_PLANE_VIEWS)/dsk_plane.lef
+ECO_TOP_EDIT_INPUTS    = $(ECO_INPUTS) $(ECO_TOP_SETTINGS)
+ECO_TOP_EDIT_DBS       = $(ECO_TOP_START) $(ECO_TOP_SYNTH)/1_synth.odb $(ECO_PLANE_VIEWS)/dsk_plane.lef
 # The repair times the top against the ECO partition's views, and the GDS
 # takes in the ECO partition's
-ECO_TOP_REPAIR_INPUTS  = $(ECO_REPAIR_SCRIPTS) \
-                         $(FLOW_DIR)/tcl/clock_slew.tcl $(ECO_TOP_SETTINGS) $(ECO_PLANE_RESULTS)/6_final.gds \
+ECO_TOP_REPAIR_INPUTS  = $(ECO_REPAIR_SCRIPTS) $(FLOW_DIR)/tcl/clock_slew.tcl $(ECO_TOP_SETTINGS)
+ECO_TOP_REPAIR_DBS     = $(ECO_TOP_EDIT) $(ECO_PLANE_RESULTS)/6_final.gds \
                          $(addprefix $(ECO_PLANE_VIEWS)/,dsk_plane_slow.lib dsk_plane_fast.lib dsk_plane_typ.lib)
 
 .PHONY: eco-plane eco-plane-synth eco-plane-route eco-plane-count eco-plane-scan eco-plane-views \
@@ -110,20 +111,21 @@ eco-plane-route: eco-plane-synth
 	@test -f $(ECO_PLANE_START) || { echo "ECO FAIL missing start database $(ECO_PLANE_START)"; exit 1; }
 	@mkdir -p $(dir $(ECO_REPAIR_SETTINGS)); \
 	echo "margin $(ECO_SETUP_MARGIN) rounds $(ECO_REPAIR_ROUNDS) sequence $(ECO_SETUP_SEQUENCE)" > $(ECO_REPAIR_SETTINGS)
-	$(call redo_if_changed,$(ECO_PLANE_EDIT),$(ECO_INPUTS))
-	$(call redo_if_changed,$(ECO_PLANE_FINAL),$(ECO_REPAIR_INPUTS))
+	$(call redo_if_changed_db,$(ECO_PLANE_EDIT),$(ECO_INPUTS),$(ECO_PLANE_START) $(ECO_PLANE_SYNTH)/1_synth.odb)
+	$(ECO_SUB_MAKE) $(ECO_PLANE_EDIT)
+	$(call redo_if_changed_db,$(ECO_PLANE_FINAL),$(ECO_REPAIR_INPUTS),$(ECO_PLANE_EDIT))
 	$(ECO_SUB_MAKE) $(ECO_PLANE_FINAL)
 
 # New logic taken in from the patched netlist, placed, clocked, stitched and
 # routed on the routed partition
-$(ECO_PLANE_EDIT): $(ECO_PLANE_START) $(ECO_PLANE_SYNTH)/1_synth.odb $(ECO_INPUTS)
+$(ECO_PLANE_EDIT): $(ECO_INPUTS)
 	mkdir -p $(ECO_PLANE_RESULTS)
 	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_plane.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	  ECO_SOURCE=$(abspath $(ECO_PLANE_START)) ECO_NETLIST=$(ECO_PLANE_SYNTH)/1_synth.odb ECO_RESULT=$@
 
 # Post-route repair on extracted parasitics with the signed-off cells in
 # place, fill, final report and GDS
-$(ECO_PLANE_FINAL): $(ECO_PLANE_EDIT) $(ECO_REPAIR_INPUTS)
+$(ECO_PLANE_FINAL): $(ECO_REPAIR_INPUTS)
 	cp $(dir $(ECO_PLANE_START))6_1_fill.sdc $(ECO_PLANE_RESULTS)/6_1_fill.sdc
 	$(ECO_PLANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_repair \
 	  ECO_SOURCE=$(abspath $(ECO_PLANE_START)) REPAIR_SOURCE=$(ECO_PLANE_EDIT) REPAIR_RESULT=$(ECO_PLANE_RESULTS)/6_1_fill.odb \
@@ -140,10 +142,10 @@ eco-plane-scan: eco-plane-route
 
 # Views of the ECO partition, one corner in each session
 eco-plane-views: eco-plane-route
-	$(call redo_if_changed,$(ECO_PLANE_VIEWS)/dsk_plane.lef,$(VIEW_INPUTS))
+	$(call redo_if_changed_db,$(ECO_PLANE_VIEWS)/dsk_plane.lef,$(VIEW_INPUTS),$(ECO_PLANE_FINAL))
 	$(ECO_SUB_MAKE) $(ECO_PLANE_VIEWS)/dsk_plane.lef
 
-$(ECO_PLANE_VIEWS)/dsk_plane.lef: $(ECO_PLANE_FINAL) $(VIEW_INPUTS)
+$(ECO_PLANE_VIEWS)/dsk_plane.lef: $(VIEW_INPUTS)
 	mkdir -p $(ECO_PLANE_VIEWS)
 	for corner in slow fast typ; do \
 	  $(ECO_PLANE_ORFS) FLOW_VARIANT=eco run CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ECO_PLANE_VIEWS) \
@@ -175,17 +177,18 @@ eco-top-route: eco-top-synth
 	@mkdir -p $(dir $(ECO_TOP_SETTINGS)); \
 	echo "bits $(ECO_TOP_SIM_BITS) margin $(ECO_SETUP_MARGIN) rounds $(ECO_TOP_REPAIR_ROUNDS) sequence $(ECO_SETUP_SEQUENCE)" \
 	  > $(ECO_TOP_SETTINGS)
-	$(call redo_if_changed,$(ECO_TOP_EDIT),$(ECO_TOP_EDIT_INPUTS))
-	$(call redo_if_changed,$(ECO_TOP_FINAL),$(ECO_TOP_REPAIR_INPUTS))
+	$(call redo_if_changed_db,$(ECO_TOP_EDIT),$(ECO_TOP_EDIT_INPUTS),$(ECO_TOP_EDIT_DBS))
+	$(ECO_SUB_MAKE) $(ECO_TOP_EDIT)
+	$(call redo_if_changed_db,$(ECO_TOP_FINAL),$(ECO_TOP_REPAIR_INPUTS),$(ECO_TOP_REPAIR_DBS))
 	$(ECO_SUB_MAKE) $(ECO_TOP_FINAL)
 
-$(ECO_TOP_EDIT): $(ECO_TOP_START) $(ECO_TOP_SYNTH)/1_synth.odb $(ECO_TOP_EDIT_INPUTS)
+$(ECO_TOP_EDIT): $(ECO_TOP_EDIT_INPUTS)
 	mkdir -p $(ECO_TOP_RESULTS)
 	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_plane.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	  ECO_SOURCE=$(abspath $(ECO_TOP_START)) ECO_NETLIST=$(ECO_TOP_SYNTH)/1_synth.odb ECO_RESULT=$@ \
 	  ECO_SIM_BITS=$(ECO_TOP_SIM_BITS) ECO_REGION=0
 
-$(ECO_TOP_FINAL): $(ECO_TOP_EDIT) $(ECO_TOP_REPAIR_INPUTS)
+$(ECO_TOP_FINAL): $(ECO_TOP_REPAIR_INPUTS)
 	cp $(dir $(ECO_TOP_START))6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_FLOW_DIR)/tcl/eco_repair.tcl RUN_LOG_NAME_STEM=7_2_repair \
 	  ECO_SOURCE=$(abspath $(ECO_TOP_START)) REPAIR_SOURCE=$(ECO_TOP_EDIT) REPAIR_RESULT=$(ECO_TOP_RESULTS)/6_1_repair.odb \

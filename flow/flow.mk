@@ -51,6 +51,24 @@ define redo_if_changed
 	mkdir -p $(dir $(1)); echo $$sum > $$stamp
 endef
 
+# For a stage that starts from databases: the scripts are treated as above, and
+# the databases, made by earlier stages, are hashed but never dated back. The
+# stage's own rule names only its scripts, so a database written again with
+# the same content leaves the stage alone.
+define redo_if_changed_db
+	@stamp=$(1).inputs; \
+	for database in $(3); do \
+	  test -f $$database || { echo "missing input database $$database"; exit 1; }; \
+	done; \
+	sum=$$( { cat $(2); sha1sum $(3) | cut -c1-40; } | sha1sum | cut -c1-40); \
+	if [ -e $(1) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
+	  touch -d @1 $(2); \
+	elif [ -e $(1) ]; then \
+	  echo "inputs of $(notdir $(1)) changed, it is rebuilt"; rm -f $(1); \
+	fi; \
+	mkdir -p $(dir $(1)); echo $$sum > $$stamp
+endef
+
 json_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/$(1).json"))["files"]))'))
 
 PLANE_SYNTH_INPUTS = $(call json_files,dsk_plane) $(PROJECT_ROOT)/designs/dsk_plane.json \

@@ -20,6 +20,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Mean clock arrival at the flops' clock pins, the latest at the slow corner
+# and the earliest at the fast one
+proc mean_clock_arrival {clock corner} {
+  set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin $property]}]
+    incr count
+  }
+  if {!$count} { error "measure_budgets: no flop is clocked by $clock" }
+  return [expr {$sum / $count}]
+}
+
 read_db $::env(MEASURE_ODB)
 foreach corner $::env(CORNERS) {
   if {![dict exists $::env(MEASURE_SPEF) $corner]} { error "measure_budgets: no SPEF named for $corner" }

@@ -28,6 +28,14 @@ if {[info exists ::env(PICTURE_NEW_CELLS)] && $::env(PICTURE_NEW_CELLS) ne ""} {
   if {![dict size $new_cells]} { utl::error FLW 1200 "No cell named in $::env(PICTURE_NEW_CELLS)" }
 }
 
+# Cells whose names match PICTURE_NEW_PATTERN are drawn as new too
+if {[info exists ::env(PICTURE_NEW_PATTERN)] && $::env(PICTURE_NEW_PATTERN) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_NEW_PATTERN) [$inst getName]]} { dict set new_cells [$inst getName] 1 }
+  }
+  if {![dict size $new_cells]} { utl::error FLW 1202 "No cell matches $::env(PICTURE_NEW_PATTERN)" }
+}
+
 emit $out die [$block getDieArea]
 set drawn_new 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,132 @@
+# -----------------------------------------------------------------------------
+# dsk_top_spare.toml
+# Deskewer top of release 1.0 with spare cells
+# -----------------------------------------------------------------------------
+
+include = "signoff/dsk_top.limits.toml"
+design  = "$eco_src/designs/dsk_top.json"
+
+# The DRC decks on a 3.3 x 1.5 mm die outlast the default time-outs
+patience = 4
+
+# The top is release 1.0's ECO top with the spare islands added, on the views
+# and GDS of the partition with spares
+[vars]
+eco_src       = "build/eco/src"
+spare_results = "build/flow/dsk_top_spare/results/ihp-sg13g2/dsk_top/spare"
+plane_views   = "build/flow/dsk_plane_spare/views"
+plane_gds     = "build/flow/dsk_plane_spare/results/ihp-sg13g2/dsk_plane/spare/6_final.gds"
+start         = "build/flow/dsk_top_eco/results/ihp-sg13g2/dsk_top/eco/6_final.odb"
+
+[files]
+synth = "build/flow/dsk_top_eco/results/ihp-sg13g2/dsk_top/base/1_2_yosys.v"
+odb   = "$spare_results/6_final.odb"
+gds   = "$spare_results/6_final.gds"
+
+# The extra rules are left out, as at a release of over 10,000 cells
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsk_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsk_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "dsk_plane"
+lef  = "$plane_views/dsk_plane.lef"
+gds  = "$plane_gds"
+lib  = { slow = "$plane_views/dsk_plane_slow.lib", typical = "$plane_views/dsk_plane_typ.lib", fast = "$plane_views/dsk_plane_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Against release 1.0
+# -----------------------------------------------------------------------------
+
+# Every cell of release 1.0 keeps its place, its logic and its clock. The
+# spare stage names every cell and net it adds spare_*, and it puts the spare
+# flops at the end of the core-domain chain, so that no signed-off flop's scan
+# input changes.
+[frozen]
+start  = "$start"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["spare_*", "scan_out*"]
+reason = "the spare islands are new cells (spare_*), their inputs tied by their own tie cells, their flops clocked by their own cells from the register tree and stitched at the end of chain 8, through a buffer beside the last flop, so that the scan-out ports (scan_out*) now follow the last spare flop and no signed-off cell changes"
+
+# Spare cells added, recorded only
+[[goal]]
+figure = "spare_cells_added"
+value  = "cells_added"
+
+# -----------------------------------------------------------------------------
+# Ports, test and register interface
+# -----------------------------------------------------------------------------
+
+# Test controls in functional mode, budgeted as the scan ports
+[[timing.port]]
+name      = ["scan_en", "test_mode"]
+modes     = ["func"]
+input_pct = [0.0, 25.0]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are mapped and the chains are stitched by the flow; functional behaviour is compared with scan_en and test_mode low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "every register is word aligned and no field lies above bit 13 of the write data; an access is pending from psel until pready, so the bridge does not need penable"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.stage"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_rst_apb.stage"]
+modes  = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test_mode every reset comes straight from its pin, past the synchronizers, so that shift never pulses a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack", "u_regs.irq_core"]
+reason = "four-phase request and acknowledge of the register bridge, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.core_in_reset"]
+reason = "the core-in-reset status is taken into the APB domain through a two-flop synchronizer, and answers accesses with pslverr while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held by the bridge from the start of a request until the acknowledge falls, and taken in the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_err"]
+reason = "held by the registers while the acknowledge is high, and taken into prdata and pslverr only on the synchronized acknowledge"

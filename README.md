@@ -13,13 +13,25 @@ The routed top (four partitions, the controller, merge and registers above plane
 one routed partition (table band above the SRAM stack, lane logic below it), from the recorded
 run's databases (`make pictures-final`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 (git tag `release-1.0`, on the commit that lands this text) is the frozen design and
-the repeated frame tag change as an ECO on it, each signed off at both levels by its recorded
-sign-off runs, and `signoff run --release` passes for all four sign-off configurations. The tag
-stood on d8fc130 before, where the ECO was not signed off, and was moved. No item is open in
-`signoff/pending`.
+Each release is named by the commit that holds it. Tags are not kept with the repository.
+
+| Release | Commit | Holds | Sign-off runs |
+|---|---|---|---|
+| 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
+| 1.1 | not yet released | release 1.0 with spare cells at both levels, and revision 2 made in metal only on them | in progress, see Status |
+
+An earlier release is built from its commit: `git checkout COMMIT` and `make signoff` in a clean
+clone, with an empty `build/`. A later checkout still rebuilds release 1.0 with `make signoff`,
+because the frozen design's and the ECO's RTL, scripts and stage inputs are kept as they were;
+the ECO stages now hash their start databases by content, which gives the same databases.
+
+### Release 1.0
+
+Release 1.0 (commit e6eb331) is the frozen design and the repeated frame tag change as an ECO on
+it, each signed off at both levels by its recorded sign-off runs, and `signoff run --release`
+passes for all four sign-off configurations.
 
 - Frozen design: `make signoff` on commit 0f398b1 gave SIGNOFF PASS for `dsk_plane` and
   `dsk_top`, and every own check passed (scan shift of both levels, four-state reset simulation,
@@ -106,7 +118,10 @@ without markers. Each finding is in the design review (section 3) with the run t
 The word status of the parity SRAM is read (review rows R7 and R8). The repeated frame tag
 change runs one cycle behind the slice, so that its compare starts at a register, and is an ECO
 at both levels with every signed-off cell in its place; its new flops keep the partition's mean
-clock arrival on clock buffers of their own (runs/2026-12-23-eco-3.rst).
+clock arrival on clock buffers of their own (runs/2026-12-23-eco-3.rst). Stages that start from
+a database hash it by content and never date it back, so `make eco-plane eco-top` on an
+unchanged checkout rebuilt no stage (design review row V3). The review of release 1.0 is in
+design review section 5.
 
 Open:
 
@@ -128,10 +143,22 @@ Open:
 - Rebuilt from the patched RTL instead, the ECO top missed the lookup path by 1.06 ns after
   placement and overflowed in global routing, while the same flow had met timing on the
   earlier ECO views: the top's placement is sensitive to small changes of the partition's views.
-- The ECO edit rules name their start database and synthesized netlist by date, besides their
-  hashed inputs: `make eco-top` redid the ECO top's edit and repair once (13 min) with no
-  committed input changed, and gave the same database byte for byte
-  (runs/2026-12-23-release-1.rst).
+- Release 1.1 is in progress. Revision 2 (persistent upstream error, no drop alarm for a plane
+  that is not live, ID 0x44534B02) is written into the specification and interface as a patch
+  in `eco/` with its RTL, bench and mutant draws; its twelve bench runs pass at both levels and
+  run in CI (`make rev2-bench`). Its draws caught 29 of 30 and 20 of 20 (whole design), 29 and
+  20 (partition) and 30 and 17 (top); the survivors are argued, not proved: the record never
+  reset, `cell_count[31]`, the word-2 descriptor flag and the framing term of the marker check.
+  The bench does not pin down in which cycle of the drop path LIVE is sampled.
+- The partition with spares (`make spare-plane`, runs/2026-12-24-spare-1.rst) passes frozen,
+  slack, clocks, routing and antenna. It did not hold release 1.0's lookup result slack: the
+  rerouted clock tree nets moved the mean clock 31 ps and one lookup register's clock 77 ps
+  later, so the path lost 46 ps and meets the new split of specification section 9.2 by
+  0.056 ns. Its worst hold fell from +0.052 to +0.0145 ns.
+- The top's spare stage stops at an island in plane 0's lane band, which has no clock tree net
+  within 600 um (runs/2026-12-24-spare-1.rst). The top with spares, the metal-only change at
+  both levels, their sign-off runs, `make signoff-1.1` from a clean checkout, the hand-off set
+  and the release runs of 1.1 are not done.
 
 ## Layout
 
@@ -142,7 +169,7 @@ Open:
 | `protocol/` | Murphi models of the plane messages and the release pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing and repair scripts per level, the ECO stage and the hand-off |
-| `eco/` | the repeated frame tag change as patches on a copy of the sources, with its mutant draws |
+| `eco/` | the repeated frame tag change and revision 2 as patches on a copy of the sources, with their mutant draws |
 | `scripts/` | own checks: floorplan, scan shift, four-state reset simulation, lookup path, IR sum, flat timing |
 | `tests/cases/` | inputs of the own checks, bad cases included |
 | `signoff/` | sign-off configurations, locked limits, open items |
@@ -178,6 +205,11 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make eco-plane-scan`, `make scanshift-top-eco`, `make xcheck-eco`, `make fpcheck-eco`, `make lookup-check-eco`, `make ir-sum-check-eco`, `make flat-timing-eco` | the own checks on the ECO databases and on the ECO's sign-off runs |
 | `make signoff-eco` | the ECO alone at both levels with its function checks, its sign-off configurations and its own checks |
 | `make handoff` | the hand-off set in `build/handoff/` (`HANDOFF_SET=eco` for the ECO's) |
+| `make rev2-bench`, `make rev2-coverage`, `make rev2-mutants` | function checks of revision 2 on its patched copy |
+| `make spare-plane`, `make spare-plane-views`, `make spare-top` | spare islands on release 1.0's ECO partition, its views, and the islands on the ECO top |
+| `make spare-check` | islands, their contents and their reach in both levels with spares |
+| `make pictures-spare` | pictures of both levels with the spare islands in red |
+| `make signoff-1.1` | release 1.0's databases, the spares at both levels, then every sign-off configuration and own check of the base with spares |
 | `make ci` | what CI runs |
 
 `build/` holds every output and is not committed.
