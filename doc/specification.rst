@@ -522,7 +522,7 @@ point with logic within that radius takes the logic cell nearest to it as its is
 so that the island stands on open rows, and logic still beyond the radius gets an island of its
 own, farthest first. The island's cells are legalized into free sites with every signed-off cell
 held, and distances count from the centre of the island's cells. The figures of both levels are
-listed below (run records runs/2026-12-24-spare-1.rst).
+listed below (run record runs/2026-12-24-spare-1.rst).
 
 =============================  =============================  =============================
 Figure                         Partition                      Top
@@ -531,8 +531,8 @@ bound                          100 um                         150 um
 grid, along and between rows   156 x 135 um                   242 x 210 um
 islands                        48 (40 on the grid)            not yet built
 largest distance measured      91.4 um                        not yet built
-spare cell area                10,201 um2: 2.0% of the cell   not yet built
-                               area with the SRAMs, 3.9% of
+spare cell area                10,282 um2: 2.0% of the cell   not yet built
+                               area with the SRAMs, 4.0% of
                                the standard cells
 =============================  =============================  =============================
 
@@ -639,7 +639,9 @@ output delay of 5.95 ns by 0.002 ns, and the top needed 5.742 ns of it in plane 
 Release 1.1 splits the cycle anew, with 5.85 ns of output delay on the four ports. The
 partition must then put the result on its pins within 7.233 - 0.22 - 5.85 = 1.163 ns of its mean
 register clock, which gives it about 0.1 ns of margin on release 1.0's path, and the top keeps
-5.85 - 5.742 = 0.108 ns of margin on its measured need. Both levels' sign-off runs of release 1.1
+5.85 - 5.742 = 0.108 ns of margin on its measured need. The partition with spares meets it by
+0.056 ns, because the spare stage's clock taps moved the launch clock of ``head_tag`` 46 ps
+later against the mean (runs/2026-12-24-spare-1.rst). Both levels' sign-off runs of release 1.1
 time the partition against 5.85 ns, read in ``constraints/dsk_plane_lookup_r11.sdc``. Release
 1.0's constraints and configurations keep 5.95 ns, so that it is still judged as it was signed
 off. The top's need in release 1.1 is measured again on its sign-off run

@@ -25,6 +25,8 @@ cell still beyond the radius gave 48 islands, 40 of them on the grid:
     [INFO FLW-1112] Largest distance from a logic cell to an island 91.4 um (u_table.g_entry\[56\].entry_tag\[5\]$_DFF_P_), bound 100.0 um
 
 With the three SRAMs (250,056 um2) the spare area is 2.0% of the cell area.
+``runs/dsk_plane_spare.png`` (``make pictures-spare``, partition part) shows
+the islands of the recorded run in red.
 
 2 Routing with held wires
 -------------------------
@@ -108,6 +110,15 @@ repeated frame tag change again, whose lookup result had held by 2 ps, so
 the stage on the routed database was kept. Taps on leaves alone, or tree
 nets that do not feed the lookup registers, are the next step to hold the
 tree better.
+
+``signoff run signoff/dsk_plane_spare.toml -j 6 --record`` on the
+committed scripts of commit 85a2bdf then gave SIGNOFF PASS with 30 checks
+(``record`` not applicable on the configuration's first run), DRC included
+(27 min for the whole run). Its figures: setup +0.0552 ns (lookup result
+at 5.85 ns), hold +0.0145 ns (fast, ``rst_n`` removal), 774 cells added
+(the 48 unconnected antenna diodes are set aside), 0 moved, 0 resized, 699
+nets rerouted, static IR drop 0.20% (release 1.0's ECO partition 0.18%),
+clock slew 129.3 ps at the typical corner.
 
 5 Second make
 -------------

@@ -101,3 +101,9 @@ signoff,dsk_plane,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF 
 signoff,dsk_top,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.100,0.000,0.088,0,0,124961
 signoff,dsk_plane_eco,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.00169,0.000,0.052,0,0,260437
 signoff,dsk_top_eco,2026-12-23-release-1 make signoff from a clean clone (SIGNOFF PASS),5274bbf,0.131,0.000,0.088,0,0,126475
+spare,dsk_plane_spare,2026-12-24-spare-1 held wires (155 router violations left),uncommitted,,,,,155,
+spare,dsk_plane_spare,2026-12-24-spare-1 nearest tree net taps (port skew 0.557 ns),uncommitted,-0.023,,-0.185,0,0,
+spare,dsk_plane_spare,2026-12-24-spare-1 trunk taps up to 800 um (GRT-0232),uncommitted,,,,,,
+spare,dsk_plane_spare,2026-12-24-spare-1 one tap a tree net (lookup result -0.044 ns at 5.95),uncommitted,-0.044,,-0.0085,0,0,
+signoff,dsk_plane_spare,2026-12-24-spare-1 recorded run (SIGNOFF PASS),85a2bdf,0.0552,0.000,0.0145,0,0,270752
+spare,dsk_top_spare,2026-12-24-spare-1 stopped at island 1 (no clock tree net within 600 um),uncommitted,,,,,,

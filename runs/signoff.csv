@@ -28,6 +28,21 @@ dsk_plane_eco,setup_slack_ns,0.00169
 dsk_plane_eco,synth_cells,10306
 dsk_plane_eco,timed_endpoints,10897
 dsk_plane_eco,wire_length_um,1.17603e+06
+dsk_plane_spare,bench_cycles_per_cell,4
+dsk_plane_spare,bench_latency_cycles,13
+dsk_plane_spare,cell_area_um2,270752
+dsk_plane_spare,core_area_um2,836054
+dsk_plane_spare,die_area_um2,848167
+dsk_plane_spare,excepted_endpoints,0
+dsk_plane_spare,exceptions,2
+dsk_plane_spare,hold_slack_ns,0.014532
+dsk_plane_spare,period_ns,7.233
+dsk_plane_spare,power_mw,39.4345
+dsk_plane_spare,setup_slack_ns,0.055189
+dsk_plane_spare,spare_cells_added,774
+dsk_plane_spare,synth_cells,10306
+dsk_plane_spare,timed_endpoints,11041
+dsk_plane_spare,wire_length_um,1.20103e+06
 dsk_top,bench_cycles_per_cell,4
 dsk_top,bench_latency_cycles,13
 dsk_top,cell_area_um2,124961

@@ -150,8 +150,9 @@ Open:
   20 (partition) and 30 and 17 (top); the survivors are argued, not proved: the record never
   reset, `cell_count[31]`, the word-2 descriptor flag and the framing term of the marker check.
   The bench does not pin down in which cycle of the drop path LIVE is sampled.
-- The partition with spares (`make spare-plane`, runs/2026-12-24-spare-1.rst) passes frozen,
-  slack, clocks, routing and antenna. It did not hold release 1.0's lookup result slack: the
+- The partition with spares (`make spare-plane`, runs/2026-12-24-spare-1.rst) gave SIGNOFF
+  PASS (30 checks) in its recorded run on commit 85a2bdf: 48 islands, 2.0% of the cell area,
+  largest distance 91.4 um, every signed-off cell in place. It did not hold release 1.0's lookup result slack: the
   rerouted clock tree nets moved the mean clock 31 ps and one lookup register's clock 77 ps
   later, so the path lost 46 ps and meets the new split of specification section 9.2 by
   0.056 ns. Its worst hold fell from +0.052 to +0.0145 ns.
