@@ -513,7 +513,8 @@ tree, straight on a leaf or through one tap cell (``sg13g2_buf_2``, ``sg13g2_buf
 clock arrival of the level's flops at the slow corner. The spare flops end the chains: each
 chain's last flop drives a ``sg13g2_buf_1`` beside it, which feeds the spare flops of its share
 of the islands in turn and then the scan-out port buffer, so that no signed-off flop's scan input
-and no critical output net changes. A used spare flop needs only its data, reset and output
+and no critical output net changes. A spare flop clocked more than 0.1 ns after the flop before it
+in the chain takes its scan input through a ``sg13g2_dlygate4sd3_1``, to hold the link. A used spare flop needs only its data, reset and output
 rewired. Every spare cell and net is named ``spare_N_*`` after its island *N*.
 
 The islands stand on a hexagonal grid whose covering radius is the bound on the distance from a

@@ -156,6 +156,9 @@ Open:
   rerouted clock tree nets moved the mean clock 31 ps and one lookup register's clock 77 ps
   later, so the path lost 46 ps and meets the new split of specification section 9.2 by
   0.056 ns. Its worst hold fell from +0.052 to +0.0145 ns.
+- CI took 28 min from a clean clone on an idle machine in this session (it took 12 min at the
+  last landing); the revision 2 bench adds about 3.5 min, and the rest of the growth was not
+  traced.
 - The top's spare stage stops at an island in plane 0's lane band, which has no clock tree net
   within 600 um (runs/2026-12-24-spare-1.rst). The top with spares, the metal-only change at
   both levels, their sign-off runs, `make signoff-1.1` from a clean checkout, the hand-off set
