@@ -23,22 +23,29 @@ ECO_PATCHES := eco/repeat_tag_spec.patch eco/repeat_tag_rtl.patch eco/repeat_tag
 # design files are pointed at the copy once the patches are in. The copy is
 # made beside the old one and replaces it only if it differs, so that a run
 # that reads the copy is not disturbed by a make that finds it unchanged.
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r $(ECO_TREES) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
+# PATCH_PARTIAL=1 leaves out a patch that is not yet written, while the
+# others are worked on.
+define patched_copy
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r $(ECO_TREES) $(1).new/
+	@for patch in $(2); do \
+	  if [ ! -f $$patch ] && [ -n "$(PATCH_PARTIAL)" ]; then echo "ECO PARTIAL $$patch left out"; continue; fi; \
 	  echo "applying $$patch"; \
-	  if ! patch -d $(ECO_SRC).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
+	  if ! patch -d $(1).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
 	    echo "ECO FAIL $$patch does not apply to the checkout"; exit 1; \
 	  fi; \
 	done
-	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/designs/*.json
-	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) >/dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC).new; echo "patched copy unchanged"; \
+	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(1)/\1/#' $(1).new/designs/*.json
+	@if diff -r -q $(1).new $(1) >/dev/null 2>&1; then \
+	  rm -rf $(1).new; echo "patched copy $(1) unchanged"; \
 	else \
-	  rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched copy written"; \
+	  rm -rf $(1); mv $(1).new $(1); echo "patched copy $(1) written"; \
 	fi
+endef
+
+eco-src:
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # -----------------------------------------------------------------------------
 # Revision 2, on top of the repeated frame tag change
@@ -48,26 +55,9 @@ REV2_BUILD   := $(BUILD)/rev2
 REV2_SRC     := $(REV2_BUILD)/src
 REV2_PATCHES := $(ECO_PATCHES) eco/rev2_spec.patch eco/rev2_rtl.patch eco/rev2_bench.patch
 
-# REV2_PARTIAL=1 leaves out a patch that is not yet written, while the others
-# are worked on
 
 rev2-src:
-	rm -rf $(REV2_SRC).new
-	mkdir -p $(REV2_SRC).new
-	cp -r $(ECO_TREES) $(REV2_SRC).new/
-	@for patch in $(REV2_PATCHES); do \
-	  if [ ! -f $$patch ] && [ -n "$(REV2_PARTIAL)" ]; then echo "ECO PARTIAL $$patch left out"; continue; fi; \
-	  echo "applying $$patch"; \
-	  if ! patch -d $(REV2_SRC).new -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
-	    echo "ECO FAIL $$patch does not apply to the checkout"; exit 1; \
-	  fi; \
-	done
-	sed -i 's#"\(rtl\|tb\|model\|doc\)/#"$(REV2_SRC)/\1/#' $(REV2_SRC).new/designs/*.json
-	@if diff -r -q $(REV2_SRC).new $(REV2_SRC) >/dev/null 2>&1; then \
-	  rm -rf $(REV2_SRC).new; echo "revision 2 copy unchanged"; \
-	else \
-	  rm -rf $(REV2_SRC); mv $(REV2_SRC).new $(REV2_SRC); echo "revision 2 copy written"; \
-	fi
+	$(call patched_copy,$(REV2_SRC),$(REV2_PATCHES))
 
 rev2-bench: rev2-src
 	$(SIGNOFF) run signoff/dsk_top_metal.toml --only lock,design,bench -j $(ECO_JOBS) --out $(REV2_BUILD)/signoff/bench_top

@@ -37,12 +37,18 @@ PLANE_VIEWS = $(FLOW_BUILD)/dsk_plane/views
 
 # A stage is redone when the content of its inputs changes, not their dates,
 # because a new checkout dates every file anew while build/ may be kept. Each
-# result keeps the hash of its inputs beside it. Inputs whose hash still
+# result keeps the hash of its inputs beside it. Scripts whose hash still
 # matches are dated back, so that ORFS's own date rules leave the stage alone;
 # otherwise the result is removed, and ORFS rebuilds it and every later stage.
-define redo_if_changed
+# Databases made by earlier stages, given third, are hashed but never dated
+# back, and the stage's own rule names only its scripts, so a database written
+# again with the same content leaves the stage alone.
+define redo_if_changed_db
 	@stamp=$(1).inputs; \
-	sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	for database in $(3); do \
+	  test -f $$database || { echo "missing input database $$database"; exit 1; }; \
+	done; \
+	sum=$$( { cat $(2);$(if $(3), sha1sum $(3) | cut -c1-40;) } | sha1sum | cut -c1-40); \
 	if [ -e $(1) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
 	  touch -d @1 $(2); \
 	elif [ -e $(1) ]; then \
@@ -51,23 +57,7 @@ define redo_if_changed
 	mkdir -p $(dir $(1)); echo $$sum > $$stamp
 endef
 
-# For a stage that starts from databases: the scripts are treated as above, and
-# the databases, made by earlier stages, are hashed but never dated back. The
-# stage's own rule names only its scripts, so a database written again with
-# the same content leaves the stage alone.
-define redo_if_changed_db
-	@stamp=$(1).inputs; \
-	for database in $(3); do \
-	  test -f $$database || { echo "missing input database $$database"; exit 1; }; \
-	done; \
-	sum=$$( { cat $(2); sha1sum $(3) | cut -c1-40; } | sha1sum | cut -c1-40); \
-	if [ -e $(1) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ]; then \
-	  touch -d @1 $(2); \
-	elif [ -e $(1) ]; then \
-	  echo "inputs of $(notdir $(1)) changed, it is rebuilt"; rm -f $(1); \
-	fi; \
-	mkdir -p $(dir $(1)); echo $$sum > $$stamp
-endef
+redo_if_changed = $(call redo_if_changed_db,$(1),$(2),)
 
 json_files = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/$(1).json"))["files"]))'))
 

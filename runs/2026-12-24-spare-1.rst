@@ -141,6 +141,12 @@ changed.
     make[1]: '.../dsk_plane_spare/results/ihp-sg13g2/dsk_plane/spare/6_1_fill.odb' is up to date.
     make[1]: '.../dsk_plane_spare/views/dsk_plane.lef' is up to date.
 
+After the review of the change, ``flow/tcl/spare_place.tcl`` takes its
+locked legalization from one procedure and its cell state, net pins and
+nearest net from ``flow/tcl/eco_logic.tcl``. ``make spare-plane`` on those
+scripts gave the same database byte for byte (sha256 8b3c1b520a7be1ea...),
+and the final report and GDS stage was found up to date by its hash.
+
 6 Top
 -----
 

@@ -25,25 +25,15 @@ set tie_fanout 8
 # Signed-off state
 # ------------------------------------------------------------------------------
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-  return [lsort $pins]
-}
-
 set before_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
-  dict set before_insts [$inst getName] [cell_state $inst]
+  dict set before_insts [$inst getName] [eco::cell_state $inst]
 }
 set before_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
+  dict set before_nets [$net getName] [eco::net_pins $net]
 }
 
 # ------------------------------------------------------------------------------
@@ -210,22 +200,27 @@ utl::info FLW 1104 "[llength $made] spare cells in [llength $islands] islands"
 # Legalization with every signed-off cell locked
 # ------------------------------------------------------------------------------
 
-set locked {}
-set made_names {}
-foreach inst $made { dict set made_names [$inst getName] 1 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $made_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the given cells move
+proc legalize {cells} {
+  set movable {}
+  foreach inst $cells { dict set movable [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
 }
+
 if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize $made
 
 # ------------------------------------------------------------------------------
 # Clock and scan enable of the spare flops
@@ -258,22 +253,6 @@ proc tree_net_kind {net clock_port} {
     if {$net eq "NULL"} { return "" }
   }
   return ""
-}
-
-proc nearest_net {nets x y limit} {
-  set best ""
-  foreach net $nets {
-    if {[llength [net_loads $net]] >= $limit} continue
-    set driver [net_driver $net]
-    if {$driver ne ""} {
-      lassign [[$driver getInst] getLocation] nx ny
-    } else {
-      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found nx ny
-    }
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
-  }
-  return [lindex $best 1]
 }
 
 # Clock arrivals of the signed-off tree at the slow corner, and the delay of
@@ -388,23 +367,14 @@ dict for {number flops} $island_flops {
     foreach inst $flops { [$inst findITerm CLK] connect $net }
   }
 
-  set enable [nearest_net $enables $x $y [expr {9 - [llength $flops]}]]
+  set enable [eco::nearest $enables $x $y [expr {9 - [llength $flops]}] ""]
   if {$enable eq ""} { utl::error FLW 1107 "No scan enable net with room for island $number" }
   foreach inst $flops { [$inst findITerm SCE] connect $enable }
   utl::info FLW 1108 [format "Island %d clock from %s by %s, %+.3f ns from the mean, scan enable from %s" $number \
     [$leaf getName] $master $error [$enable getName]]
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $clock_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize $clock_cells
 lappend made {*}$clock_cells
 
 # ------------------------------------------------------------------------------
@@ -479,16 +449,7 @@ for {set c 0} {$c < $count} {incr c} {
   utl::info FLW 1110 "[llength $flops] spare flops of [llength $piece] islands end the chain at $port after [$last getName]"
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $chain_buffers $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize $chain_buffers
 lappend made {*}$chain_buffers
 
 # ------------------------------------------------------------------------------
@@ -569,7 +530,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before_nets $name]} {
     lappend route $name
-  } elseif {[dict get $before_nets $name] ne [net_pins $net]} {
+  } elseif {[dict get $before_nets $name] ne [eco::net_pins $net]} {
     lappend route $name
     lappend changed $name
   }
@@ -577,7 +538,7 @@ foreach net [$block getNets] {
 set moved {}
 dict for {name state} $before_insts {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [cell_state $inst] ne $state} { lappend moved $name }
+  if {$inst eq "NULL" || [eco::cell_state $inst] ne $state} { lappend moved $name }
 }
 if {[llength $moved]} { utl::error FLW 1114 "[llength $moved] signed-off cells moved or removed: [lrange $moved 0 4]" }
 foreach name $changed {

@@ -13,6 +13,50 @@ The routed top (four partitions, the controller, merge and registers above plane
 one routed partition (table band above the SRAM stack, lane logic below it), from the recorded
 run's databases (`make pictures-final`).
 
+## Targets
+
+The tables give release 1.0, the latest release; the figures of release 1.1 so far are under
+Status. Each figure names the run that made it. The recorded sign-off run of the frozen design is
+`make signoff` on commit 0f398b1; its figures are in `runs/signoff.csv`, and the release runs of
+the same build held them (check `record`). Figures of the top rest on the partition's timing views (an
+abstract) and are confirmed by flat timing over both levels.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (goal `bench_cycles_per_cell`) |
+| Latency, aligned lanes and planes | at most 16 cycles | 13 | same run (goal `bench_latency_cycles`) |
+| Latency, worst lane skew | at most 16 cycles | 15 (14 to 15 over 288 cells) | `+test=lanes` in the recorded sign-off run of the top (bench log) |
+| Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | recorded sign-off run of the partition (goal `die_area_um2`) |
+| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,542 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (goals `die_area_um2`, `die_aspect`) |
+| Partition utilization at the start | 54% | 53.2% | `make fpcheck-final` in the recorded `make signoff` run |
+| Channels between partitions | at most 40 um | 39.84 um | `make fpcheck-final` in the recorded `make signoff` run |
+| Tag lookup in one cycle | register to register at the slow corner | +0.396 ns, 24 cells deep, no exception | `make lookup-check` in the recorded `make signoff` run |
+| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.002 ns (lookup result output budget; +0.207 ns inside), hold +0.052 ns | recorded sign-off run of the partition |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.100 ns (merge rebuild), hold +0.088 ns, recovery in `shift` +1.502 ns | recorded sign-off run of the top |
+| Flat timing across both levels | no negative slack | setup +0.100 ns, hold +0.052 ns (`func`); setup +0.666 ns, hold +0.052 ns (`shift`) | `scripts/flat_timing` on the recorded sign-off runs (runs/2026-12-22-top-route-2.rst) |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.18% (VDD) and 0.12% (VSS), top 0.13% and 0.99%, so 0.31% and 1.11% in all | `make ir-sum-check` on the recorded sign-off runs |
+| Coverage | 90% of lines and branches | 100% and 100% (535 lines, 212 branches) | recorded sign-off run of the top |
+| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | recorded sign-off run of the partition |
+| Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is not killed, design review section 4.2) | recorded sign-off run of the top |
+
+The ECO's figures are those of the ECO partition's recorded sign-off run on commit 787bca8, of
+the ECO top's recorded sign-off run on commit 4fdb08d, and of the own checks run on the
+same databases (runs/2026-12-23-eco-3.rst).
+
+| Target | Limit | Measured, ECO | Run |
+|---|---|---|---|
+| Cells added or changed | at most 3% of the partition's cells | 0.97% (128 added, 6 resized, 0 moved, 0 removed, of 13,795) | recorded ECO partition run (goal `eco_changed_pct`) |
+| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 31 new flops, their 4 clock buffers, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
+| Frozen top | pins, pin order, outline, placement, logic, clock tree | all held; the 8 new flops, their clock buffer, the read data registers of STATUS bits 24 to 27 and the flop where the chain takes them in excepted by name | recorded ECO top run (check `frozen`) |
+| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.0017 ns (lookup result output budget, as signed off), hold +0.052 ns | recorded ECO partition run |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.131 ns, hold +0.088 ns | recorded ECO top run |
+| Clock slew at the typical corner, top | at most 150 ps | 84.96 ps | recorded ECO top run (check `clocks`) |
+| Flat timing across both ECO levels | no negative slack | setup +0.130 ns, hold +0.052 ns (`func`); setup +0.190 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` on commit 8bc84c1 |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.18% (VDD) and 0.12% (VSS), top 0.13% and 0.99%, so 0.31% and 1.11% in all | `make ir-sum-check-eco` on the recorded ECO runs |
+| Coverage of the change | 90% of lines and branches | 100% and 100% | recorded ECO top run |
+| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 27 of 30 and 19 of 20 (partition draw); 28 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | the three draws of `make eco-mutants`, run on commit a64ec5f |
+| Scan shift | every chain | both partition chains (981 and 1,012 flops) and the top's ten chains (the top's own 874 and 69), 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` on commit 8bc84c1 |
+
 ## Releases
 
 Each release is named by the commit that holds it. Tags are not kept with the repository.
@@ -62,49 +106,6 @@ passes for all four sign-off configurations.
   `runs/signoff.csv` again unchanged (runs/2026-12-23-release-1.rst).
 
 The items that stay open without failing a check are listed under Status.
-
-## Targets
-
-Each figure names the run that made it. The recorded sign-off run of the frozen design is
-`make signoff` on commit 0f398b1; its figures are in `runs/signoff.csv`, and the release runs of
-the same build held them (check `record`). Figures of the top rest on the partition's timing views (an
-abstract) and are confirmed by flat timing over both levels.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (goal `bench_cycles_per_cell`) |
-| Latency, aligned lanes and planes | at most 16 cycles | 13 | same run (goal `bench_latency_cycles`) |
-| Latency, worst lane skew | at most 16 cycles | 15 (14 to 15 over 288 cells) | `+test=lanes` in the recorded sign-off run of the top (bench log) |
-| Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | recorded sign-off run of the partition (goal `die_area_um2`) |
-| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,542 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (goals `die_area_um2`, `die_aspect`) |
-| Partition utilization at the start | 54% | 53.2% | `make fpcheck-final` in the recorded `make signoff` run |
-| Channels between partitions | at most 40 um | 39.84 um | `make fpcheck-final` in the recorded `make signoff` run |
-| Tag lookup in one cycle | register to register at the slow corner | +0.396 ns, 24 cells deep, no exception | `make lookup-check` in the recorded `make signoff` run |
-| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.002 ns (lookup result output budget; +0.207 ns inside), hold +0.052 ns | recorded sign-off run of the partition |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.100 ns (merge rebuild), hold +0.088 ns, recovery in `shift` +1.502 ns | recorded sign-off run of the top |
-| Flat timing across both levels | no negative slack | setup +0.100 ns, hold +0.052 ns (`func`); setup +0.666 ns, hold +0.052 ns (`shift`) | `scripts/flat_timing` on the recorded sign-off runs (runs/2026-12-22-top-route-2.rst) |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.18% (VDD) and 0.12% (VSS), top 0.13% and 0.99%, so 0.31% and 1.11% in all | `make ir-sum-check` on the recorded sign-off runs |
-| Coverage | 90% of lines and branches | 100% and 100% (535 lines, 212 branches) | recorded sign-off run of the top |
-| Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | recorded sign-off run of the partition |
-| Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is not killed, design review section 4.2) | recorded sign-off run of the top |
-
-The ECO's figures are those of the ECO partition's recorded sign-off run on commit 787bca8, of
-the ECO top's recorded sign-off run on commit 4fdb08d, and of the own checks run on the
-same databases (runs/2026-12-23-eco-3.rst).
-
-| Target | Limit | Measured, ECO | Run |
-|---|---|---|---|
-| Cells added or changed | at most 3% of the partition's cells | 0.97% (128 added, 6 resized, 0 moved, 0 removed, of 13,795) | recorded ECO partition run (goal `eco_changed_pct`) |
-| Frozen partition | pins, pin order, outline, placement, logic, clock tree | all held; the 31 new flops, their 4 clock buffers, the alarm register's input and the flop where the chain takes them in excepted by name | same run (check `frozen`) |
-| Frozen top | pins, pin order, outline, placement, logic, clock tree | all held; the 8 new flops, their clock buffer, the read data registers of STATUS bits 24 to 27 and the flop where the chain takes them in excepted by name | recorded ECO top run (check `frozen`) |
-| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.0017 ns (lookup result output budget, as signed off), hold +0.052 ns | recorded ECO partition run |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.131 ns, hold +0.088 ns | recorded ECO top run |
-| Clock slew at the typical corner, top | at most 150 ps | 84.96 ps | recorded ECO top run (check `clocks`) |
-| Flat timing across both ECO levels | no negative slack | setup +0.130 ns, hold +0.052 ns (`func`); setup +0.190 ns, hold +0.052 ns (`shift`) | `make flat-timing-eco` on commit 8bc84c1 |
-| Static IR drop | 1.5% per level, 3% in all | partition 0.18% (VDD) and 0.12% (VSS), top 0.13% and 0.99%, so 0.31% and 1.11% in all | `make ir-sum-check-eco` on the recorded ECO runs |
-| Coverage of the change | 90% of lines and branches | 100% and 100% | recorded ECO top run |
-| Mutants of the change | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (whole design); 27 of 30 and 19 of 20 (partition draw); 28 of 30 and 19 of 20 (top draw); survivors in design review section 4.3 | the three draws of `make eco-mutants`, run on commit a64ec5f |
-| Scan shift | every chain | both partition chains (981 and 1,012 flops) and the top's ten chains (the top's own 874 and 69), 0 wrong bits | `make eco-plane-scan`, `make scanshift-top-eco` on commit 8bc84c1 |
 
 ## Status
 
