@@ -74,6 +74,7 @@ PLANE_CTS_INPUTS = $(FLOW_DIR)/dsk_plane/cts.tcl $(FLOW_DIR)/dsk_plane/corridor.
 PLANE_GRT_INPUTS = $(FLOW_DIR)/dsk_plane/grt.tcl
 REPAIR_INPUTS    = $(FLOW_DIR)/tcl/repair_routed.tcl
 VIEW_INPUTS      = $(FLOW_DIR)/tcl/write_views.tcl
+TOP_CLOCK_INPUTS = $(FLOW_DIR)/tcl/clock_slew.tcl $(FLOW_DIR)/tcl/eco_logic.tcl
 
 TOP_SYNTH_INPUTS = $(call json_files,dsk_top) $(PROJECT_ROOT)/designs/dsk_top.json \
                    $(FLOW_DIR)/dsk_top/config.mk $(FLOW_DIR)/dsk_top/setup.tcl $(FLOW_DIR)/dsk_top/synth_keep.tcl \
@@ -178,14 +179,19 @@ route-top: place-top
 # Repair on the routed top's extracted parasitics, written as a flow variant
 # of its own with its final database, report and GDS
 repair-top: route-top
-	$(call redo_if_changed,$(TOP_FINAL),$(REPAIR_INPUTS))
+	$(call redo_if_changed,$(TOP_FINAL),$(REPAIR_INPUTS) $(TOP_CLOCK_INPUTS))
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(TOP_FINAL)
 
-$(TOP_FINAL): $(TOP_RESULTS)/6_final.odb $(REPAIR_INPUTS)
+# The repair judges the slow and fast corners, and sign-off holds each
+# register clock pin to its slew limit at the typical corner, so a stage of
+# its own buffers any register clock pin that is slow there
+$(TOP_FINAL): $(TOP_RESULTS)/6_final.odb $(REPAIR_INPUTS) $(TOP_CLOCK_INPUTS)
 	mkdir -p $(TOP_REPAIR)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/repair_routed.tcl RUN_LOG_NAME_STEM=7_1_repair \
-	  REPAIR_SOURCE=$(TOP_RESULTS)/6_final.odb REPAIR_RESULT=$(TOP_REPAIR)/6_1_fill.odb
+	  REPAIR_SOURCE=$(TOP_RESULTS)/6_final.odb REPAIR_RESULT=$(TOP_REPAIR)/7_1_repair.odb
+	$(TOP_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(FLOW_DIR)/tcl/clock_slew.tcl RUN_LOG_NAME_STEM=7_2_clock_slew \
+	  CORNERS=typ CLOCK_SOURCE=$(TOP_REPAIR)/7_1_repair.odb CLOCK_RESULT=$(TOP_REPAIR)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds
 
 # ------------------------------------------------------------------------------

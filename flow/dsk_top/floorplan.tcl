@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # floorplan.tcl
-# Top partitions, keep-out, unit regions and pins
+# Top partitions, keep-out and pins
 # ------------------------------------------------------------------------------
 
 source $::env(DSK_FLOW)/tcl/common.tcl
@@ -41,8 +41,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 
 # ------------------------------------------------------------------------------
-# Unit regions in the strip above planes 1 to 3
+# Cell output row in the strip above planes 1 to 3
 # ------------------------------------------------------------------------------
+
+# The top's units have no placement regions. A region keeps every cell that
+# is not in its group out, in global and detailed placement alike, and flat
+# synthesis names only the registers after their unit. With the registers of
+# the merge and controller in a region under the cell output row, their gates
+# were placed around its edges, and the lookup path ran from the
+# controller's compare west of the region to gates east of it and back
+# (1.1 mm; placed setup -1.655 ns). With every gate of a unit in its group,
+# the placer's buffering failed at the region edges (RSZ-2008). Without
+# regions the timing-driven placer puts the merge and controller under the
+# row and the registers beside the APB pins by itself (placed setup
+# +0.262 ns).
 
 lassign [box_of_instance u_plane1] plane1_left plane1_bottom plane1_right strip_bottom
 set strip_bottom [expr {$strip_bottom + 20.0}]
@@ -77,16 +89,6 @@ if {$slot >= 0 && $slot <= [llength $cell_pins]} {
   set row_left [expr {$row_left + $cell_pitch}]
 }
 set row_right [expr {$row_left + ([llength $north_pins] - 1) * $cell_pitch}]
-
-# Merge and controller under the cell output row. The global placer charges
-# the row gaps over the keep-out (about 90,700 um2) to every region as fixed
-# area, so the region is kept near 180,000 um2 to leave the merge about 40%.
-unit_region merge [list [expr {$row_left - 60.0}] [expr {$die_top - 330.0}] [expr {$row_right + 60.0}] [expr {$die_top - 10.0}]] \
-  {u_merge.* u_ctrl.*}
-
-# Registers and bridge at the east end, beside the APB pins
-unit_region registers [list [expr {$die_right - 420.0}] $strip_bottom [expr {$die_right - 10.0}] [expr {$die_top - 10.0}]] \
-  {u_regs.* u_apb.* u_rst_apb.*}
 
 # ------------------------------------------------------------------------------
 # Pins
