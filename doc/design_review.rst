@@ -238,10 +238,15 @@ the cause found, the fix and the run or test that shows it.
    * - F3
      - Top setup -0.860 ns on the merge's rebuild, where the four 72-bit read buses arrive
        about 2.5 mm apart and ``sg13g2_xnor2_1`` cells drove 97 and 153 fF.
-     - The merge region is centred on the mean of the four read data groups as the partition
-       abstract places them, under the cell output row. Each partition output whose net runs
-       over 300 um gets an ``sg13g2_buf_4`` beside its pin after the clock tree (183 nets).
-       The ``rd_data`` budget is derived again in specification section 9.1.
+     - The cell output row is centred on the mean of the four read data groups as the
+       partition abstract places them. Release 1.0 held the merge's registers in a region
+       under that row; release 1.2 has no region, because a region keeps out the gates that
+       flat synthesis names after no unit, and the timing-driven placer puts the merge under
+       the row by itself. Each partition output whose net runs over 300 um gets an
+       ``sg13g2_buf_4`` beside its pin after the clock tree (183 nets), and the top flow
+       holds slopes to 0.6 ns, so that the design repair buffers the long nets of
+       single-size gates. The ``rd_data`` budget is derived again in specification
+       section 9.1.
      - top run 2 at sign-off: setup +0.100 ns, worst ``u_merge.in_rd_err[0]`` to
        ``u_merge.cell_data[184]`` (runs/2026-12-22-top-route-2.rst); ``rd_data`` needs 1.86 of
        its 2.50 ns (specification section 9.1)
