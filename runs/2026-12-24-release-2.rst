@@ -137,4 +137,4 @@ passed in 24 min 46 s. It ran the bench, mutants and coverage of the top, the
 four-state reset simulation, the handshake simulation and its bad case, the
 partition through global placement and every own check's bad cases.
 
-The partition picture of release 1.2 is ``runs/dsk_plane_r12.png``.
+The partition picture of release 1.2 is ``runs/dsk_plane_final.png`` (``make pictures-final``).
