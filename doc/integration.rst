@@ -243,7 +243,7 @@ top         9                          ``scan_in[9]``,            the ``pclk`` f
 
 The partition's chains hold 996 and 997 flops, and the top's own chains 887 (chain 8) and 69
 (chain 9). These are the shifts of ``make scanshift`` on release 1.2's partition and of ``make
-scanshift-top`` on its top after one repair round, whose chains the repair does not change.
+scanshift-top`` on its final top.
 
 No chain ends on the first stage of a synchronizer, so that the capture at ``scan_out`` never
 crosses clocks. ``scan_en`` and ``test_mode`` are both 0 in functional use and both held at 1
@@ -351,9 +351,9 @@ a half hours.
 =============
 
 Release 1.2's partition is signed off by its recorded run, and its views are the ones an
-integrator reads. Release 1.2's top is not closed: it misses the lookup result path by 0.082 ns
-after its first repair round (README, Status), so its final database, GDS, sign-off run and
-hand-off set do not exist yet. Release 1.0 remains the signed-off release, built from commit
+integrator reads. Release 1.2's top is laid out and meets setup, hold and clock slew, but its
+recorded sign-off run has given no verdict yet (README, Status), so its hand-off set does not
+exist yet. Release 1.0 remains the signed-off release, built from commit
 e6eb331. The figures of the block (slack, IR drop, utilization) are those of the runs that the
 README names, and no final slack is given here.
 

@@ -105,3 +105,22 @@ The top picture ``runs/dsk_top_final.png`` and the partition picture
 ``runs/dsk_plane_final.png`` are from ``make pictures-final`` on these
 databases. The logic stands in the strip from about x = 1,600 to 2,800 um,
 with the registers at the east end.
+
+
+4 Sign-off and own checks
+-------------------------
+
+``make signoff-top`` (recorded) started on commit 33b7e50 with the final
+database above. After four hours it had passed 27 groups (lock, size, design,
+structure, equiv, crossings, antenna, grid, placement, routing, rtl,
+parasitics, electrical, slack, corners, power, clocks, constrained,
+exceptions, sdc, bench, macros, coverage, ir, gatesim, lvs, mutants) and one
+of the DRC decks was still running, so it had no verdict when this record was
+committed. ``make flat-timing`` on the partition's recorded run and the top's
+parasitics from that run passed: func setup +0.185 ns at the slow corner and
+hold +0.051 ns at the fast corner, shift setup +1.386 ns and hold +0.067 ns.
+``make lookup-check``, ``make xcheck`` and ``make handshake-sim`` passed again.
+``make ir-sum-check`` and ``make handoff`` read the finished top run and were
+not run.
+
+CI (``.ci/run``) passed from a clean clone of commit 33b7e50 in 24 min 10 s.

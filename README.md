@@ -10,18 +10,19 @@ the merge and the APB3 registers.
 <img src="runs/dsk_top_final.png" alt="Routed top" width="480"> <img src="runs/dsk_plane_final.png" alt="Routed plane partition" width="150">
 
 The routed top (four partitions, the controller, merge and registers above planes 1 to 3) and
-one routed partition (table band above the SRAM stack, lane logic below it), from release 1.0's
-recorded run databases (`make pictures-final` at commit e6eb331).
-Release 1.2's partition, laid out anew and signed off, is in `runs/dsk_plane_r12.png` (the
-partition half of `make pictures-final`).
+one routed partition (table band above the SRAM stack, lane logic below it), from release 1.2's
+final databases (`make pictures-final`, runs/2026-12-25-release-3.rst).
 
 ## Targets
 
-Release 1.2 is laid out but not signed off: its partition passed its recorded sign-off, and its
-top misses the lookup result path (Status). The table gives release 1.2's figures so far. Each
-names the run that made it, and the partition's recorded run is `make signoff-plane` on commit
-2d57925, with its figures in `runs/signoff.csv` (runs/2026-12-24-release-2.rst). Release 1.0,
-the latest signed-off release, keeps its targets tables in the README of its commit, e6eb331.
+Release 1.2 is laid out at both levels and meets every target measured so far, but only its
+partition is signed off, by `make signoff-plane` on commit 2d57925 (runs/2026-12-24-release-2.rst).
+The top's recorded run, `make signoff-top` on commit 33b7e50, had passed 27 check groups, LVS
+among them, and was still in DRC after four hours when this was committed, so it has given no verdict
+(runs/2026-12-25-release-3.rst, Status). The top's rows below come from a sign-off run of its
+`slack` and `clocks` groups alone and from the own checks. Each row names the run that made it.
+Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
+commit, e6eb331.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +31,9 @@ the latest signed-off release, keeps its targets tables in the README of its com
 | Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | same run (goal `die_area_um2`) |
 | Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's recorded run |
 | Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition |
-| Setup, top | no negative slack | -0.082 ns after one repair round on extracted wires (`u_ctrl.lkp_tag[9]`, from a partition's `head_tag`), not met | first repair round of `make repair-top` on commit 3f2b85c's RTL (runs/2026-12-24-release-2.rst); the flow stops in its second round |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.431 ns (scan enable's input budget), hold +0.086 ns; the lookup result path to `lkp_tag` has +0.76 ns (OpenSTA on sign-off's extraction) | `signoff run --only slack,clocks` on the final top of commit d68eac6 (runs/2026-12-25-release-3.rst) |
+| Clock slew, top | at most 150 ps at the typical corner | 88.9 ps | same run (check `clocks`) |
+| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.051 ns | `make flat-timing` on the partition's recorded run and the top's unfinished one, whose parasitics were written |
 | Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition |
 | Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
@@ -38,7 +41,7 @@ the latest signed-off release, keeps its targets tables in the README of its com
 | Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | `signoff run --only coverage,mutants` on commit d42d8ad |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (2 set aside by sign-off's rule and redrawn) | same run |
 | Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the recorded partition (commit 2d57925) |
-| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the top after one repair round, commit 9f7109e (runs/2026-12-24-release-2.rst) |
+| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit d68eac6 (runs/2026-12-25-release-3.rst) |
 | Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` in CI on commit 4557df4 |
 
 ## Releases
@@ -49,7 +52,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and four faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 (SIGNOFF PASS, 29 checks); the top is not closed |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and four faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 (SIGNOFF PASS, 29 checks), the top's recorded run on 33b7e50 has no verdict yet (DRC unfinished) |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
@@ -60,11 +63,13 @@ still reads 0x44534B01.
 
 Release 1.0's ECO and release 1.1's spare and revision 2 stages are not needed by release 1.2's
 layout. Their scripts, patches and sign-off configurations stay in the tree outside make and CI
-(`eco/`, `flow/eco_flow.mk`, `flow/spare_flow.mk`, `flow/tcl/eco_*.tcl`,
+(`eco/`, `flow/eco_flow.mk`, `flow/spare_flow.mk`, `flow/tcl/eco_*.tcl` but `eco_logic.tcl`,
 `flow/tcl/spare_place.tcl`, `flow/tcl/clock_arrivals.tcl`, `scripts/spare_check*`,
 `constraints/dsk_plane_lookup_r11.sdc` and `signoff/dsk_*_eco.toml`, `_spare.toml` and
 `_metal.toml`). They run at commit fbde120, where the ECO patches still apply to the sources,
-and release 1.0's at commit e6eb331.
+and release 1.0's at commit e6eb331. The clock slew stage of release 1.0's ECO top
+(`flow/tcl/clock_slew.tcl`, with the helpers of `flow/tcl/eco_logic.tcl`) is now the last
+stage of the base top flow.
 
 ## Status
 
@@ -88,21 +93,21 @@ Each case has a directed test in the bench that fails on release 1.0's RTL (the 
 rules at their own fault counts, two a run in the message model and one in the pipeline model
 (`make model`, specification section 10).
 
+Release 1.2's top was laid out a third time without placement regions for its units, since a
+region kept every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top
+flow's slopes held to 0.6 ns (runs/2026-12-25-release-3.rst). It met every stage from placement
+on, and its repair on extracted wires had nothing to mend.
+
 Open:
 
-- The top of release 1.2 misses the lookup result path from the partitions' `head_tag` to the
-  controller's `lkp_tag` by 0.082 ns after its first repair round on extracted wires, and the second
-  round stops in the resizer (RSZ-0074), so `make repair-top`,
-  and with it `make signoff`, fail (`signoff/pending`, runs/2026-12-24-release-2.rst). The
-  top's sign-off run, the summed IR drop, flat timing, the hand-off set and the release runs
-  of release 1.2 are not done. The top's scan shift and floorplan check passed on a database
-  repaired for one round only.
-- The partition meets the lookup result budget by 0.448 ns. The top times the path through the
-  partition's timing view, so the shortfall lies in the top's part of it, from the `head_tag`
-  pins through the newest-head select to `lkp_tag`.
-- The same top has 183.81 ps of clock slew at `u_rst_plane0/released` at the typical corner,
-  over the 150 ps limit. The base flow has no stage that buffers slow clock pins, which release
-  1.0's ECO top had.
+- The top's recorded sign-off run of release 1.2 did not finish: after 27 passed groups its DRC
+  decks were still running after four hours when this was committed, so `levels`, `drc` and the record have no
+  verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`, which read the finished
+  run, were not run, and no `--release` run of either level was made.
+- `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
+  cells may share a region, which the placers do not allow. It is left as it is, because that
+  file is an input of the partition's synthesis, and a change to it would redo the signed-off
+  partition.
 - With three faults a run, the message model still finds a released cell sent again when a
   joined plane's stopped link holds a slice through a source pause longer than the expected
   tag's currency (specification section 10.3). The pipeline model's run with two faults, made by
@@ -110,7 +115,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 24 min 46 s from a clean clone of commit 9f7109e and 26 min 58 s from one of 4557df4.
+- CI took 24 min 10 s from a clean clone of commit 33b7e50, which holds the top flow of run 3.
 
 ## Layout
 
@@ -147,7 +152,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make place-plane`, `make place-top` | partition and top through detailed placement |
 | `make grt-plane` | partition through the clock tree and global routing, where floorplans are judged |
 | `make route-plane`, `make route-top` | partition and top to detailed routing and GDS |
-| `make repair-plane`, `make repair-top` | the repair stage on the routed and extracted database, the last stage of each level, with its own GDS |
+| `make repair-plane`, `make repair-top` | the repair stage on the routed and extracted database, the last stage of each level (the top's followed by its clock slew stage), with its own GDS |
 | `make plane-views` | the repaired partition's abstract and timing views, one corner per session |
 | `make signoff-plane`, `make signoff-top` | one level's sign-off run with `--record` |
 | `make lookup-check`, `make ir-sum-check`, `make flat-timing` | own checks of the lookup path, the summed IR drop and flat timing, on the sign-off runs |
