@@ -121,7 +121,9 @@ grt,dsk_top,2026-12-24-release-2 run 2,3f2b85c,0.064,,,0,,
 route,dsk_top,2026-12-24-release-2 run 2 (extracted; before repair),3f2b85c,-0.244,,0.092,,0,
 repair,dsk_top,2026-12-24-release-2 run 2 (round 1),3f2b85c,-0.082,,0.090,,,
 repair,dsk_top,2026-12-24-release-2 run 2 (round 2 sizing only; round 3 stopped RSZ-0074),9f7109e,-0.150,,0.090,,,
-place,dsk_top,2026-12-25-release-3 copy A (gates in region groups),e586923,,,,,,
+place,dsk_top,2026-12-25-release-3 copy A (gates in region groups; stopped RSZ-2008),e586923,,,,,,
+place,dsk_top,2026-12-25-release-3 copy B (as A; regions removed after global placement; stopped RSZ-2008),e586923,,,,,,
+place,dsk_top,2026-12-25-release-3 copy D (as B without the max transition; stopped RSZ-2008),e586923,,,,,,
 place,dsk_top,2026-12-25-release-3 copy C (no regions; 4 threads),e586923,0.262,0.000,-0.173,,,115258
 place,dsk_top,2026-12-25-release-3 run 3,d68eac6,0.262,0.000,-0.173,,,115258
 cts,dsk_top,2026-12-25-release-3 run 3,d68eac6,0.122,,,,,

@@ -18,8 +18,8 @@ final databases (`make pictures-final`, runs/2026-12-25-release-3.rst).
 Release 1.2 is laid out at both levels and meets every target measured so far, but only its
 partition is signed off, by `make signoff-plane` on commit 2d57925 (runs/2026-12-24-release-2.rst).
 The top's recorded run, `make signoff-top` on commit 33b7e50, had passed 27 check groups, LVS
-among them, and was still in DRC after four hours when this was committed, so it has given no verdict
-(runs/2026-12-25-release-3.rst, Status). The top's rows below come from a sign-off run of its
+among them, and was still in DRC after four hours when this was committed, so it has given no
+verdict (runs/2026-12-25-release-3.rst, Status). The top's rows below come from a sign-off run of its
 `slack` and `clocks` groups alone and from the own checks. Each row names the run that made it.
 Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
 commit, e6eb331.
@@ -33,7 +33,7 @@ commit, e6eb331.
 | Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition |
 | Setup and hold, extracted, both modes, top | no negative slack | setup +0.431 ns (scan enable's input budget), hold +0.086 ns; the lookup result path to `lkp_tag` has +0.76 ns (OpenSTA on sign-off's extraction) | `signoff run --only slack,clocks` on the final top of commit d68eac6 (runs/2026-12-25-release-3.rst) |
 | Clock slew, top | at most 150 ps at the typical corner | 88.9 ps | same run (check `clocks`) |
-| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.051 ns | `make flat-timing` on the partition's recorded run and the top's unfinished one, whose parasitics were written |
+| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.051 ns | `make flat-timing` on the partition's recorded run (2d57925) and the extraction of the top's unfinished recorded run (33b7e50) |
 | Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition |
 | Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
@@ -68,7 +68,7 @@ layout. Their scripts, patches and sign-off configurations stay in the tree outs
 `constraints/dsk_plane_lookup_r11.sdc` and `signoff/dsk_*_eco.toml`, `_spare.toml` and
 `_metal.toml`). They run at commit fbde120, where the ECO patches still apply to the sources,
 and release 1.0's at commit e6eb331. The clock slew stage of release 1.0's ECO top
-(`flow/tcl/clock_slew.tcl`, with the helpers of `flow/tcl/eco_logic.tcl`) is now the last
+(`flow/tcl/clock_slew.tcl`, with the procedures of `flow/tcl/eco_logic.tcl`) is now the last
 stage of the base top flow.
 
 ## Status
@@ -100,9 +100,9 @@ on, and its repair on extracted wires had nothing to mend.
 
 Open:
 
-- The top's recorded sign-off run of release 1.2 did not finish: after 27 passed groups its DRC
-  decks were still running after four hours when this was committed, so `levels`, `drc` and the record have no
-  verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`, which read the finished
+- The top's recorded sign-off run of release 1.2 did not finish: after 27 passed groups a DRC
+  deck was still running after four hours when this was committed, so `levels`, `drc` and the
+  record have no verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`, which read the finished
   run, were not run, and no `--release` run of either level was made.
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
