@@ -681,7 +681,8 @@ does. They are listed below.
      - four planes and the controller, in slice steps: arrival, lookup, hit, release, flush,
        exclusion, rejoin, LIVE writes of one or two planes, resync, stop, lost tag, parity
        replacement, loss of lock, the join flag and the currency of the expected tag
-     - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags modulo 32, two faults a run
+     - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags modulo 32, two faults a run and one more
+       resync while a take that kept the expected tag stands
    * - ``dsk_pipeline``
      - one partition's table, lookup, read control and SRAM words, with the controller's
        release loop, spacing counter and the rejoin of that plane, cycle by cycle
@@ -701,9 +702,9 @@ the pipeline model, and only steps or cycles in which no live plane holds a head
 10.2 Findings
 -------------
 
-The rules failed in the cases below, M1 to M5 as first written and M6 and M7 as released in
-release 1.0. Each fix is part of sections 2.4 to 2.7, and each case is a directed case of the
-testbench.
+The rules failed in the cases below, M1 to M5 as first written, M6 and M7 as released in
+release 1.0, and M8 as first built for release 1.2. Each fix is part of sections 2.4 to 2.7, and
+each case is a directed case of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -745,6 +746,12 @@ testbench.
        left that plane alone. Its acquisition took its newest head plus one, and cells already
        sent left again (``dsk_messages``).
      - after any rejoin, rule 2b keeps a current expected tag that is newer
+   * - M8
+     - A plane that joined alone was acquired with the expected tag kept, and a resync came
+       before the next release. The kept take had ended the join state, so the acquisition
+       after the resync took the plane's old head plus one, and cells already sent left again
+       (testbench, not the models).
+     - only a release or a take of a new expected tag ends the join state (rule 2b)
 
 Writing the models settled the points below, which the RTL follows. A descriptor write wins
 over a free of the same entry on one edge. The in-place reacquisition of rule 3c needs a live
@@ -765,6 +772,13 @@ the other planes (one abstract peer stands for one or three of them), and the me
 writes reach only the modelled plane. Delays beyond the window are run only with a source that
 never pauses. The rejoin limits of section 2.7 were shown in variants of the models, which are
 not part of ``make model``.
+
+The message model reaches an acquisition that follows one that kept the expected tag (a cover
+statement, hit 736 times), but it does not show M8. A plane falls at most LEAD_LEVEL + 1 slices
+behind the source there, and the steps of the rejoin, the kept take and the resync use up that
+lag, so the joined plane holds no tag below the expected one minus one by the second
+acquisition. The model with the join state ended on every take also passes. M8 is shown by the
+testbench alone.
 
 With three faults the message model still finds a released cell sent again. A plane that
 rejoined alone stops with a slice in flight, the source pauses for longer than the currency of

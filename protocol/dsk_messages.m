@@ -35,7 +35,10 @@
 -- Faults are counted against FAULT_LIMIT: a tag parity error, a lost slice,
 -- a link stop or restart, a loss of lock, a resync request, a LIVE write, and
 -- a start skew that can exceed the window. Progress is required after the
--- `calm traffic` point only while at most one fault has occurred.
+-- `calm traffic` point only while at most one fault has occurred. A take that
+-- keeps the expected tag needs two of them (an exclusion and a rejoin), so
+-- one resync request beyond FAULT_LIMIT is allowed while such a take stands,
+-- and the acquisition that follows is reached (cover below).
 
 -- =============================================================================
 -- Constants
@@ -114,7 +117,8 @@ var
   skip_ok  : boolean;
   released : boolean;
   calm     : boolean;
-  faults   : 0..FAULT_LIMIT;
+  faults   : 0..FAULT_LIMIT+1;
+  kept     : boolean;
   cut      : boolean;
   stall    : stall_t;
   join_wait: stall_t;
@@ -443,18 +447,23 @@ begin
   endfor;
 end;
 
--- A plane that joined since the last release or take may have missed releases
--- and still hold tags that were sent, so a current expected tag that is newer
--- than the newest live head plus one is kept
+-- A plane that joined since the last release or take of a new expected tag
+-- may have missed releases and still hold tags that were sent, so a current
+-- expected tag that is newer than the newest live head plus one is kept. Only
+-- a take that moves the tag ends the join state here, as in the RTL.
 procedure take_tag();
 var next: tag_t;
 begin
   next := tag_add(newest_head(), 1);
-  if !(joined & !isundefined(age) & newer(exp, next)) then
+  cover kept "an acquisition follows a kept one before a release";
+  if joined & !isundefined(age) & newer(exp, next) then
+    kept    := true;
+  else
     exp     := next;
     skip_ok := true;
+    joined  := false;
+    kept    := false;
   endif;
-  joined  := false;
   age     := 0;
   settled := false;
   prune_all();
@@ -513,6 +522,7 @@ begin
   undefine age;
   lkp_vld  := false;
   joined   := false;
+  kept     := false;
   settled  := true;
   undefine last_rel;
   has_last := false;
@@ -609,6 +619,21 @@ endruleset;
 
 rule "resync request"
   may_fault()
+==>
+begin
+  faults := faults + 1;
+  for p: plane_t do
+    if live[p] then
+      flush(p);
+    endif;
+  endfor;
+  drop_lookup();
+  settled := false;
+end;
+
+-- The one resync request beyond FAULT_LIMIT, while a kept take stands
+rule "resync request after a kept take"
+  !calm & kept & faults = FAULT_LIMIT
 ==>
 begin
   faults := faults + 1;
@@ -721,6 +746,7 @@ begin
     skip_ok  := false;
     released := true;
     joined   := false;
+    kept     := false;
     age      := 0;
 
     for p: plane_t do
@@ -837,6 +863,7 @@ ruleset advance: boolean do
       if age = CURRENT - 1 then
         undefine age;
         joined := false;
+        kept   := false;
         if !lkp_vld then
           undefine exp;
         endif;

@@ -261,8 +261,9 @@ begin
   return tag_add(t, 1);
 end;
 
--- A plane that joined since the last release or take may have missed
--- releases, so a take keeps a current expected tag that is newer
+-- A plane that joined since the last release or take of a new expected tag
+-- may have missed releases, so a take keeps a current expected tag that is
+-- newer than the newest head plus one
 function keeps(next: tag_t) : boolean;
 begin
   return joined & !isundefined(age) & newer(exp, next);
@@ -442,6 +443,7 @@ var
   join_alone: boolean;
   released  : boolean;
   restart   : boolean;
+  moved     : boolean;
   changed   : boolean;
   n_exp     : tag_t;
   n_vld     : boolean;
@@ -477,6 +479,7 @@ begin
   hide       := early & o_table[fin_idx].valid;
   released   := false;
   restart    := false;
+  moved      := false;
   changed    := false;
   if !isundefined(exp) then n_exp := exp; endif;
   n_vld      := lkp_vld;
@@ -505,6 +508,7 @@ begin
       if !keeps(newest) then
         n_exp   := newest;
         skip_ok := true;
+        moved   := true;
       endif;
       n_vld   := true;
       restart := true;
@@ -566,6 +570,7 @@ begin
       if !keeps(newest) then
         n_exp   := newest;
         skip_ok := true;
+        moved   := true;
       endif;
       restart := true;
       changed := true;
@@ -810,9 +815,10 @@ begin
   elsif !isundefined(age) & !o_headed then
     if age = TAGS - 1 then undefine age; else age := age + 1; endif;
   endif;
+  -- A take that keeps the tag leaves the join state, as in the RTL
   if join_run | join_alone then
     joined := true;
-  elsif released | restart then
+  elsif released | moved then
     joined := false;
   endif;
   lkp_vld := n_vld;

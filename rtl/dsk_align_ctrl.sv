@@ -253,11 +253,13 @@ module dsk_align_ctrl
     end
   end
 
-  // A plane that joined since the last release missed the releases before it
-  // and can still hold tags that were sent. An acquisition with such a plane
-  // keeps a current expected tag that is newer than its heads, so that no cell
-  // leaves twice. A resync does not end this, because it flushes only the
-  // tables and not the plane's lag.
+  // A plane that joined since the last release or take of a new expected tag
+  // missed the releases before it and can still hold tags that were sent. An
+  // acquisition with such a plane keeps a current expected tag that is newer
+  // than its heads, so that no cell leaves twice. Only a release or a take that
+  // moves the expected tag ends this. A take that keeps the tag does not,
+  // because the plane can still deliver tags below it, and neither does a
+  // resync, because it flushes only the tables and not the plane's lag.
   logic joined;
   logic keep_tag;
 
@@ -265,7 +267,7 @@ module dsk_align_ctrl
     if (!rst_n) begin
       joined <= 1'b0;
     end else begin
-      joined <= (joined & ~take & ~release_cell) | (|join_alone) | (|join_run);
+      joined <= (joined & ~(take & ~keep_tag) & ~release_cell) | (|join_alone) | (|join_run);
     end
   end
 

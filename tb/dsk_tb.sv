@@ -2277,6 +2277,73 @@ module dsk_tb;
     check_registers(8'h1 << plane);
   endtask
 
+  // A lagging plane is excluded while the backlog drains, so the expected tag runs ahead of
+  // it, and is then left alone. Its acquisition keeps the expected tag, and so must the
+  // acquisition after a resync that comes while the plane still delivers older tags. No cell
+  // may leave twice or out of order, and nothing is skipped.
+  task automatic test_resync_kept();
+    for (int trial = 0; trial < 6; trial++) begin
+      int          plane;
+      int          lag;
+      int          reads;
+      longint      expected;
+      longint      skipped_model;
+      logic [31:0] skipped_before;
+      logic [31:0] status;
+      plane = trial % PLANES;
+      lag = 32 + 4 * trial;
+      restart_core();
+      latency_expect(0, 13, 13);
+      traffic_on = 1'b1;
+      wait_cells(8);
+
+      // Lag and exclusion
+      latency_expect(model.next_seq, -1, -1);
+      push_idle(plane, 4 * lag);
+      wait_cells(lag + 8);
+      model.set_mode(plane, model.last_seq + 1, MODE_UNSURE);
+      reg_write(REG_LIVE, 32'h0F & ~(32'h1 << plane));
+      model.set_mode(plane, model.next_seq, MODE_EXCLUDED);
+
+      // Drain through every second slice, then full rate for the lag
+      repeat (lag + 8) begin
+        queue_cells(1);
+        idle_all(4);
+      end
+      clk_cycles(8 * (lag + 8) + 4 * lag);
+
+      // Plane left alone
+      skipped_model = model.skipped;
+      reg_read(REG_SKIPPED, skipped_before);
+      model.set_mode(plane, model.last_seq + 1, MODE_UNSURE);
+      live_alone(plane);
+      model.set_mode(plane, model.next_seq, MODE_LIVE);
+      reads = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        reads++;
+      end while (status[16] !== 1'b1 && reads < 8);
+      expected = model.last_seq + 1;
+      if (status[16] !== 1'b1 || status[11:0] !== tag_of(expected))
+        fail($sformatf("lag %0d: STATUS reads %08h after plane %0d joined alone, expected aligned on tag %03h",
+                       lag, status, plane, tag_of(expected)));
+
+      // Resync while the plane still sends older tags
+      clk_cycles(3 * trial);
+      reg_write(REG_CTRL, 32'h1);
+      if (sent_seq[plane] + 2 >= expected)
+        fail($sformatf("lag %0d: plane %0d sent tag %03h before the resync, too close to the expected tag %03h",
+                       lag, plane, tag_of(sent_seq[plane]), tag_of(expected)));
+      wait_cells(12);
+      reg_expect(REG_SKIPPED, skipped_before, "SKIP_COUNT after a resync with the joined plane alone");
+      if (model.skipped != skipped_model)
+        fail($sformatf("lag %0d: %0d cells skipped after a resync with plane %0d alone", lag,
+                       model.skipped - skipped_model, plane));
+      quiesce();
+      check_registers(8'h1 << plane);
+    end
+  endtask
+
   // Single marker errors, and a plane losing lock, also between a hit and its read
   task automatic test_lock_loss();
     logic [31:0] rebuilt_before;
@@ -2797,6 +2864,7 @@ module dsk_tb;
         test_parity_alone();
         test_parity_acquire();
         test_rejoin_alone();
+        test_resync_kept();
       end
       "lock_loss":   begin
         test_lock_loss();
@@ -2809,6 +2877,7 @@ module dsk_tb;
       "parity_alone":   test_parity_alone();
       "parity_acquire": test_parity_acquire();
       "rejoin_alone":   test_rejoin_alone();
+      "resync_kept":    test_resync_kept();
       "relock_late":    test_relock_late();
       "relock_slip":    test_relock_slip();
 
