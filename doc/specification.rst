@@ -93,8 +93,9 @@ and is a marker error of the current one. A slice has a marker error when some l
 marker on word 0 or carries one on words 1 to 3. Markers on lanes 1 to 3 outside a slice are
 ignored. Two consecutive slices with marker errors are a loss of lock. The aligner then
 flushes the descriptor table and starts again unlocked. The slice right behind the one that
-loses the lock is free, and it counts toward the relock when it is good, as any slice judged
-while unlocked. One lane is never relocked alone,
+loses the lock counts toward the relock when it is good. With a late lane it is not measured,
+because its lane-0 marker is read on the edge that loses the lock, and it is judged under the
+current offsets. One lane is never relocked alone,
 because a lane that slipped by a whole slice would pass every other check.
 
 2.3 Slice parity checker
@@ -136,7 +137,9 @@ The table is updated as follows.
 - In every cycle in which ``lkp_vld`` is high, every valid entry whose tag is older than
   ``lkp_tag`` is invalidated (pruning).
 - ``flush``, and a loss of lock, invalidate every entry, including one that would be written in
-  the same cycle. A flush takes priority over every other update.
+  the same cycle. A flush takes priority over every other update. A loss of lock invalidates the
+  table on the edge that checks word 3 of the second slice with a marker error (edge 6 of
+  section 3).
 - A good read frees the matched entry and every older one (section 2.5).
 
 The tag lookup compares the registered ``lkp_tag`` with every valid entry whose tag is known and
@@ -273,10 +276,20 @@ the next slice rewrites it. Each word is then read one cycle before it is rewrit
 safe word by word. A read captured on the edge that evicts its entry is flagged with ``rd_err``
 and does not access the SRAM, and eviction at word 0 is the fallback.
 
-A rejoin waits for idle slices in two cases, because the rejoining plane's ``lead`` stays high.
-The first is a backlog of about LEAD_LEVEL cells on the live planes, for example after an
-exclusion at the window edge. The second is a rejoining plane that is early by exactly WINDOW
-slices. At full rate the rejoin then stays pending, and the plane's slices go on being rebuilt.
+A rejoin waits for idle slices while the rejoining plane's ``lead`` stays high. This happens
+with a backlog of about LEAD_LEVEL cells on the live planes, for example after an exclusion at
+the window edge. A rejoining plane that is early by exactly WINDOW slices holds WINDOW
+descriptors with ``lead`` low between a release and its next slice, so it joins there at full
+rate.
+
+Once faults stop, at full rate a release comes within 59 slices (LEAD_LEVEL + 2), for planes
+within the window after a single fault. A lost slice holds releases until another live plane
+asserts ``lead``. That plane holds the expected tag and the slices after it, so ``lead`` is
+asserted at most LEAD_LEVEL - 1 slices after the expected tag arrived there, one slice after
+the last release, and the release follows at the next decision. After a flush every live plane
+shows a head within one slice, and the newest head plus one reaches a plane that lags by WINDOW
+slices WINDOW + 1 slices later. This bound is derived from the rules and is checked only at the
+scaled sizes of section 10.1.
 
 2.8 Merge
 ---------
@@ -467,6 +480,7 @@ acknowledged without the error bit. A write is then lost to the reset, and a rea
 the register's old value, its reset value or a mix of the two.
 
 An APB reset alone clears only the bridge. Traffic goes on and every register keeps its value.
+``irq`` has no reset there and keeps following the alarms.
 The held address, write data and write flag of the bridge have no reset and are loaded only
 when a request starts, so a reset that lands while the core samples them cannot corrupt a
 register. An access that arrives before the bridge is out of reset, or while the previous
@@ -756,8 +770,8 @@ each case is a directed case of the testbench.
 Writing the models settled the points below, which the RTL follows. A descriptor write wins
 over a free of the same entry on one edge. The in-place reacquisition of rule 3c needs a live
 plane that misses. A write of 0 to the live bit of a rejoining plane cancels the rejoin. The
-second check also found the two rejoin limits of section 2.7, which cost redundancy until an
-idle slice but never data.
+second check also found the rejoin limit of section 2.7, which costs redundancy until an idle
+slice but never data.
 
 10.3 Limits
 -----------
@@ -770,7 +784,7 @@ faults the controller can be left with only stopped planes live, and it then wai
 The pipeline model leaves out resync, loss of lock, lane skew within a plane, faults and reads of
 the other planes (one abstract peer stands for one or three of them), and the merge. Register
 writes reach only the modelled plane. Delays beyond the window are run only with a source that
-never pauses. The rejoin limits of section 2.7 were shown in variants of the models, which are
+never pauses. The rejoin limit of section 2.7 was shown in variants of the models, which are
 not part of ``make model``.
 
 The message model reaches an acquisition that follows one that kept the expected tag (a cover
