@@ -1,7 +1,9 @@
 include = "signoff/dsk_top.limits.toml"
 design = "designs/dsk_top.json"
 
-# The DRC decks on a 3.3 x 1.5 mm die outlast the default time-outs
+# The DRC decks on a 3.3 x 1.5 mm die outlast the default time-outs. The top
+# holds fewer than 10,000 cells of its own, so the kit's extra rules run too,
+# and their latch-up deck took over four hours here
 patience = 4
 
 # The final database and GDS are those of the post-route repair
@@ -14,11 +16,6 @@ gds = "$top_results/repair/6_final.gds"
 top_results = "build/flow/dsk_top/results/ihp-sg13g2/dsk_top"
 plane_views = "build/flow/dsk_plane/views"
 plane_gds = "build/flow/dsk_plane/results/ihp-sg13g2/dsk_plane/repair/6_final.gds"
-
-# The extra rules are left out, as at a release of over 10,000 cells; two of
-# their decks had not ended after 60 minutes on this die
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"
