@@ -344,8 +344,8 @@ Command                                     Does
 ==========================================  ====================================================
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any did. The
-top's sign-off reads the partition's, so the two run in turn, and the top's takes about two and
-a half hours.
+top's sign-off reads the partition's, so the two run in turn. The partition's takes about half
+an hour, and the top's over four hours, most of it in the kit's DRC decks.
 
 12 Open Items
 =============

@@ -130,3 +130,8 @@ cts,dsk_top,2026-12-25-release-3 run 3,d68eac6,0.122,,,,,
 grt,dsk_top,2026-12-25-release-3 run 3,d68eac6,0.202,,,0,,
 route,dsk_top,2026-12-25-release-3 run 3 (extracted; before repair),d68eac6,0.431,,0.086,,0,
 repair,dsk_top,2026-12-25-release-3 run 3 (round 1; clock slew stage),d68eac6,0.431,,0.086,,,
+place,dsk_top,2026-12-25-release-4 run 4,bb076e2,0.455,0.000,-0.173,,,116552
+cts,dsk_top,2026-12-25-release-4 run 4,bb076e2,0.082,,,,,
+grt,dsk_top,2026-12-25-release-4 run 4,bb076e2,0.120,,0.053,0,,
+route,dsk_top,2026-12-25-release-4 run 4 (extracted; before repair),bb076e2,0.225,,0.053,,0,
+repair,dsk_top,2026-12-25-release-4 run 4 (round 1; clock slew stage),bb076e2,0.224,,0.053,,,

@@ -11,16 +11,16 @@ the merge and the APB3 registers.
 
 The routed top (four partitions, the controller, merge and registers above planes 1 to 3) and
 one routed partition (table band above the SRAM stack, lane logic below it), from release 1.2's
-final databases (`make pictures-final`, runs/2026-12-25-release-3.rst).
+final databases (`make pictures-final`, runs/2026-12-25-release-4.rst).
 
 ## Targets
 
 Release 1.2 is laid out at both levels and meets every target measured so far, but only its
-partition is signed off, by `make signoff-plane` on commit 2d57925 (runs/2026-12-24-release-2.rst).
-The top's recorded run, `make signoff-top` on commit 33b7e50, had passed 27 check groups, LVS
-among them, and was still in DRC after four hours when this was committed, so it has given no
-verdict (runs/2026-12-25-release-3.rst, Status). The top's rows below come from a sign-off run of its
-`slack` and `clocks` groups alone and from the own checks. Each row names the run that made it.
+partition is signed off, by its recorded run on commit 8e32a90 (runs/2026-12-25-release-4.rst).
+The top's recorded run, `make signoff-top` on the same commit, had passed 27 check groups, LVS
+among them, and was still in DRC when this was committed, so it has given no verdict. The top's
+rows below come from a sign-off run of its `slack` and `clocks` groups alone and from the own
+checks. Each row names the run that made it.
 Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
 commit, e6eb331.
 
@@ -29,11 +29,11 @@ commit, e6eb331.
 | Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (goal `bench_cycles_per_cell`) |
 | Latency, aligned lanes and planes | at most 16 cycles | 13 (13 to 15 over the runs) | same run (`bench_latency_cycles`) |
 | Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | same run (goal `die_area_um2`) |
-| Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's recorded run |
+| Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's sign-off extraction (its run on 2d57925, the same database) |
 | Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.431 ns (scan enable's input budget), hold +0.086 ns; the lookup result path to `lkp_tag` has +0.76 ns (OpenSTA on sign-off's extraction) | `signoff run --only slack,clocks` on the final top of commit d68eac6 (runs/2026-12-25-release-3.rst) |
-| Clock slew, top | at most 150 ps at the typical corner | 88.9 ps | same run (check `clocks`) |
-| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.051 ns | `make flat-timing` on the partition's recorded run (2d57925) and the extraction of the top's unfinished recorded run (33b7e50) |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (OpenSTA on sign-off's extraction) | `signoff run --only slack,clocks` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
+| Clock slew, top | at most 150 ps at the typical corner | 100.7 ps | same run (check `clocks`) |
+| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns | `scripts/flat_timing` on the extraction of the top's recorded run and the partition's recorded run (8e32a90) |
 | Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition |
 | Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
@@ -41,8 +41,8 @@ commit, e6eb331.
 | Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | `signoff run --only coverage,mutants` on commit d42d8ad |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (2 set aside by sign-off's rule and redrawn) | same run |
 | Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the recorded partition (commit 2d57925) |
-| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit d68eac6 (runs/2026-12-25-release-3.rst) |
-| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` in CI on commit 4557df4 |
+| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
+| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` in CI on commit 8e32a90 |
 
 ## Releases
 
@@ -52,7 +52,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and four faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 (SIGNOFF PASS, 29 checks), the top's recorded run on 33b7e50 has no verdict yet (DRC unfinished) |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each), the top's recorded run on 8e32a90 has no verdict yet (DRC unfinished) |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
@@ -73,8 +73,8 @@ stage of the base top flow.
 
 ## Status
 
-Release 1.2 mends four faults of release 1.0 and is laid out anew from the sources (commit
-5e9f83c and the commits after it):
+Release 1.2 mends four faults of release 1.0, and one of its own first repair, and is laid out
+anew from the sources (commit 5e9f83c and the commits after it):
 
 - A tag whose parity fails is hidden from the lookup and the head until it is replaced, so it
   neither hits nor steers the controller, and its cell leaves one edge late (specification
@@ -88,22 +88,27 @@ Release 1.2 mends four faults of release 1.0 and is laid out anew from the sourc
   on the edge at which the acknowledge rises, so the bridge never captures them while they
   change (section 5.2, `make handshake-sim`).
 
-Each case has a directed test in the bench that fails on release 1.0's RTL (the `acquire` and
-`lock_loss` runs), and the whole bench passes at both levels. Both protocol models hold the new
-rules at their own fault counts, two a run in the message model and one in the pipeline model
-(`make model`, specification section 10).
+- A take that keeps the expected tag no longer ends the join state. Only a release or a take
+  of a new expected tag does, so a resync after a plane joined alone acquires with the same
+  kept tag and sends no cell twice (section 2.6, finding M8 of section 10.2).
 
-Release 1.2's top was laid out a third time without placement regions for its units, since a
-region kept every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top
-flow's slopes held to 0.6 ns (runs/2026-12-25-release-3.rst). It met every stage from placement
-on, and its repair on extracted wires had nothing to mend.
+Each case has a directed test in the bench that fails on the RTL before its fix (the `acquire`
+and `lock_loss` runs), and the whole bench passes at both levels. Both protocol models hold the
+new rules at their own fault counts, two a run in the message model, with one more resync while
+a kept take stands, and one in the pipeline model (`make model`, specification section 10).
+
+Release 1.2's top was laid out without placement regions for its units, since a region kept
+every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top flow's slopes
+held to 0.6 ns (runs/2026-12-25-release-3.rst). Its final layout is the fourth, on the mended
+controller (runs/2026-12-25-release-4.rst). It met every stage from placement on, and its repair
+on extracted wires resized one cell.
 
 Open:
 
-- The top's recorded sign-off run of release 1.2 did not finish: after 27 passed groups a DRC
-  deck was still running after four hours when this was committed, so `levels`, `drc` and the
-  record have no verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`, which read the finished
-  run, were not run, and no `--release` run of either level was made.
+- The top's recorded sign-off run of release 1.2 had not finished when this was committed: 27
+  groups passed in 16 minutes, and the kit's DRC decks were still running, so `levels`, `drc`
+  and the record have no verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`,
+  which read the finished run, were not run, and no `--release` run of the top was made.
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
@@ -112,10 +117,15 @@ Open:
   joined plane's stopped link holds a slice through a source pause longer than the expected
   tag's currency (specification section 10.3). The pipeline model's run with two faults, made by
   hand, was not repeated for the final rule.
+- The message model reaches an acquisition after a kept one, but it passes with the old join
+  flag too, because its lag is too short for the case (specification section 10.3). Finding M8
+  is shown by the bench alone.
+- The release bound of 59 slices at full size (specification section 2.7) is derived from the
+  rules. The models check their own bound of ten slices only at their scaled sizes.
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 24 min 10 s from a clean clone of commit 33b7e50, which holds the top flow of run 3.
+- CI took 27 min 6 s from a clean clone of commit 8e32a90, with the top's DRC running beside it.
 
 ## Layout
 
