@@ -102,7 +102,11 @@ so that the top's run kept reading the partition's earlier run of the same
 GDS and RTL) both started on commit 8e32a90. The partition's run gave SIGNOFF
 PASS with 29 checks in 28 minutes, with the same figures as its run on
 2d57925 (setup +0.047 ns, hold +0.051 ns, IR drop 0.12% on VDD), so
-runs/signoff.csv did not change. The top's run had passed 27 groups after
+runs/signoff.csv did not change. A ``--release`` run of the partition on
+the same commit, in a folder of its own, gave SIGNOFF PASS with 30 checks in
+12 minutes. It left out the kit's extra DRC rules, as a release of over
+10,000 cells does, and its record check compared the figures with
+runs/signoff.csv and passed. The top's run had passed 27 groups after
 979 s, and its DRC decks were still running when this section was written.
 
 The own checks on the final top and the partition's sign-off runs:

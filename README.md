@@ -52,7 +52,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each), the top's recorded run on 8e32a90 has no verdict yet (DRC unfinished) |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each) and `--release` on 8e32a90 (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), the top's recorded run on 8e32a90 has no verdict yet (DRC unfinished) |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
