@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 BUILD   := build
 SIGNOFF := signoff
 
-.PHONY: all test bench mutants coverage model xcheck handshake-sim handshake-sim-bad ci clean
+.PHONY: all test bench mutants coverage model model-bad xcheck handshake-sim handshake-sim-bad ci clean
 
 all: test
 
@@ -29,6 +29,18 @@ test: bench mutants
 
 model:
 	$(MAKE) -C protocol all
+
+# A message model whose join state ends on every take must be refused
+model-bad:
+	@rm -rf $(BUILD)/model-bad && mkdir -p $(BUILD)/model-bad
+	@cp protocol/dsk_messages.m $(BUILD)/model-bad/
+	patch -s -p1 --fuzz=0 -d $(BUILD)/model-bad < tests/cases/model_join_flag.patch
+	rumur --threads 4 --deadlock-detection off --output $(BUILD)/model-bad/dsk_messages.c $(BUILD)/model-bad/dsk_messages.m
+	cc -O2 -mcx16 -o $(BUILD)/model-bad/dsk_messages $(BUILD)/model-bad/dsk_messages.c -lpthread
+	@if timeout 300 $(BUILD)/model-bad/dsk_messages > $(BUILD)/model-bad/run.log 2>&1; then \
+	  echo "dsk_messages accepted a join state that every take ends"; exit 1; \
+	fi
+	@grep 'invariant "expected tag never behind a released cell" failed' $(BUILD)/model-bad/run.log
 
 xcheck:
 	scripts/xcheck.sh

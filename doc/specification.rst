@@ -695,8 +695,8 @@ does. They are listed below.
      - four planes and the controller, in slice steps: arrival, lookup, hit, release, flush,
        exclusion, rejoin, LIVE writes of one or two planes, resync, stop, lost tag, parity
        replacement, loss of lock, the join flag and the currency of the expected tag
-     - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, tags modulo 32, two faults a run and one more
-       resync while a take that kept the expected tag stands
+     - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, lags up to 6, tags modulo 32, two faults a run and
+       one more resync while a take that kept the expected tag stands
    * - ``dsk_pipeline``
      - one partition's table, lookup, read control and SRAM words, with the controller's
        release loop, spacing counter and the rejoin of that plane, cycle by cycle
@@ -764,7 +764,7 @@ each case is a directed case of the testbench.
      - A plane that joined alone was acquired with the expected tag kept, and a resync came
        before the next release. The kept take had ended the join state, so the acquisition
        after the resync took the plane's old head plus one, and cells already sent left again
-       (testbench, not the models).
+       (testbench, then ``dsk_messages``).
      - only a release or a take of a new expected tag ends the join state (rule 2b)
 
 Writing the models settled the points below, which the RTL follows. A descriptor write wins
@@ -787,12 +787,10 @@ writes reach only the modelled plane. Delays beyond the window are run only with
 never pauses. The rejoin limit of section 2.7 was shown in variants of the models, which are
 not part of ``make model``.
 
-The message model reaches an acquisition that follows one that kept the expected tag (a cover
-statement, hit 736 times), but it does not show M8. A plane falls at most LEAD_LEVEL + 1 slices
-behind the source there, and the steps of the rejoin, the kept take and the resync use up that
-lag, so the joined plane holds no tag below the expected one minus one by the second
-acquisition. The model with the join state ended on every take also passes. M8 is shown by the
-testbench alone.
+The message model's planes may fall LEAD_LEVEL + 3 slices behind the source, because a plane
+that joins alone must still hold tags that were sent after the steps of its rejoin, a kept take
+and a resync. At LEAD_LEVEL + 1 the model reached an acquisition that follows a kept one but
+passed with the join state ended on every take, and M8 was first found by the testbench.
 
 With three faults the message model still finds a released cell sent again. A plane that
 rejoined alone stops with a slice in flight, the source pauses for longer than the currency of

@@ -16,7 +16,9 @@
 -- rewrites. A read of that entry in the step that rewrites it is an error
 -- here, although at cycle level the good check of the read control either
 -- flags such a read or lets it run ahead of the writes (dsk_pipeline.m checks
--- that). A plane may fall LEAD_LEVEL + 1 slices behind the source. The tag
+-- that). A plane may fall LEAD_LEVEL + 3 slices behind the source, so that a
+-- plane that joins alone still holds tags that were sent after the steps of
+-- its rejoin, a kept take and a resync. The tag
 -- space keeps its half-space compare and is larger than twice the span of
 -- tags that can be live at once.
 --
@@ -51,7 +53,7 @@ const
   MARGIN     : 2;
   LEAD_LEVEL : ENTRIES - MARGIN;
   WINDOW     : LEAD_LEVEL - 1;
-  MAX_LAG    : LEAD_LEVEL + 1;
+  MAX_LAG    : LEAD_LEVEL + 3;
   TAGS       : 32;
   HALF       : TAGS / 2;
   CURRENT    : TAGS / 4;

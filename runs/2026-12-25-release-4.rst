@@ -41,16 +41,21 @@ Run                             old flag                    new flag (bb076e2)
 ==============================  ==========================  ====================
 
 Both protocol models now keep the flag through a kept take. The message
-model allows one resync beyond its fault limit while a kept take stands, and
-its cover statement for an acquisition that follows a kept one was hit 736
-times. A copy of the model with the old flag also passed with the same
-3,133,092 states: a plane falls at most LEAD_LEVEL + 1 slices behind the
-source there, and the rejoin, the kept take and the resync use that lag up
-before the second acquisition. A probe run of that copy with the extra
-resync allowed only after a release ended with the joined plane's next head
-plus one equal to E. The pipeline model has no resync and gave the same
-6,443,136 states as before. The case is therefore shown by the testbench
-alone (specification section 10.3).
+model allows one resync beyond its fault limit while a kept take stands.
+With its planes at most LEAD_LEVEL + 1 slices behind the source, its cover
+statement for an acquisition that follows a kept one was hit 736 times, but
+a copy with the old flag also passed with the same 3,133,092 states. In the
+trace of a probe run the rejoin, the kept take and the resync used the
+joined plane's lag up, and its next head plus one equalled the expected tag.
+With lags up to LEAD_LEVEL + 3 the copy with the old flag fails in 40 s::
+
+    invariant "expected tag never behind a released cell" failed
+
+with a start skew of 5 slices on one plane, and the model with the new flag
+passes: 9,649,231 states in 156 s at four threads, the cover hit 27,834
+times. The model keeps that lag, and ``make model-bad`` applies the old flag
+to a copy and must see that failure. The pipeline model has no resync and
+gave the same 6,443,136 states as before.
 
 
 2 Run 4

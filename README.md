@@ -95,7 +95,8 @@ anew from the sources (commit 5e9f83c and the commits after it):
 Each case has a directed test in the bench that fails on the RTL before its fix (the `acquire`
 and `lock_loss` runs), and the whole bench passes at both levels. Both protocol models hold the
 new rules at their own fault counts, two a run in the message model, with one more resync while
-a kept take stands, and one in the pipeline model (`make model`, specification section 10).
+a kept take stands, and one in the pipeline model (`make model`, specification section 10). The
+message model fails with the join state ended on every take (`make model-bad`).
 
 Release 1.2's top was laid out without placement regions for its units, since a region kept
 every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top flow's slopes
@@ -117,9 +118,6 @@ Open:
   joined plane's stopped link holds a slice through a source pause longer than the expected
   tag's currency (specification section 10.3). The pipeline model's run with two faults, made by
   hand, was not repeated for the final rule.
-- The message model reaches an acquisition after a kept one, but it passes with the old join
-  flag too, because its lag is too short for the case (specification section 10.3). Finding M8
-  is shown by the bench alone.
 - The release bound of 59 slices at full size (specification section 2.7) is derived from the
   rules. The models check their own bound of ten slices only at their scaled sizes.
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
@@ -155,7 +153,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make test` | the test command: lock, design and bench sign-off checks at both levels, then mutants |
 | `make signoff` | both levels from the committed files to their repaired GDS, then both sign-off configurations with `--record` and every own check (scan shift, four-state reset simulation, handshake simulation, floorplan and channels, lookup path, summed IR drop, flat timing); fails if any of them fails |
 | `make coverage` | line and branch coverage of the bench |
-| `make model` | both protocol models (outside CI, a few minutes) |
+| `make model` | both protocol models (outside CI, a few minutes); `make model-bad` must see the message model fail with a join state that every take ends |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make handshake-sim` | core resets swept across a register read in Icarus, with the real clock periods; `make handshake-sim-bad` must see it fail on registers that reload the held read data in reset |
 | `make scanshift`, `make scanshift-top` | scan shift through the repaired partition's two chains, and through the top's ten chains with the partitions |
