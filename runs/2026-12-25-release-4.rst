@@ -112,7 +112,19 @@ the same commit, in a folder of its own, gave SIGNOFF PASS with 30 checks in
 12 minutes. It left out the kit's extra DRC rules, as a release of over
 10,000 cells does, and its record check compared the figures with
 runs/signoff.csv and passed. The top's run had passed 27 groups after
-979 s, and its DRC decks were still running when this section was written.
+979 s (lock, size, design, structure, equiv, crossings, antenna, placement,
+parasitics, electrical, slack, corners, routing, rtl, coverage, grid, power,
+clocks, constrained, macros, bench, exceptions, sdc, gatesim, ir, lvs,
+mutants). Its DRC ran the kit's main deck in tiles and the extra deck in six
+parts, four at a time on one core each. By 12:15, 5 h 36 min after they
+started, every part but one had ended, and their logs and marker files held
+no marker. The longest of them, the rules other than latch-up and metal, took
+2 h 59 min. The part with the latch-up rules LU.c and LU.c1 was still
+running, so the run had no verdict when this record was committed, and the
+session's end stopped it. ``make ir-sum-check`` and ``make handoff`` need the
+finished run and were not run, and no ``--release`` run of the top was made,
+since its DRC runs the same decks (the top holds fewer than 10,000 cells of
+its own).
 
 The own checks on the final top and the partition's sign-off runs:
 
@@ -134,4 +146,5 @@ path, +0.027 ns against +0.051 ns on run 3, runs from the ``scan_in[8]``
 input budget to ``u_merge.cell_data[40]``.
 
 CI (``.ci/run``) passed from a clean clone of commit 8e32a90 in 27 min 6 s,
-while the top's DRC ran beside it.
+and of commit 5b34807 in 27 min 52 s, both while the top's DRC ran beside
+it.

@@ -18,7 +18,8 @@ final databases (`make pictures-final`, runs/2026-12-25-release-4.rst).
 Release 1.2 is laid out at both levels and meets every target measured so far, but only its
 partition is signed off, by its recorded run on commit 8e32a90 (runs/2026-12-25-release-4.rst).
 The top's recorded run, `make signoff-top` on the same commit, had passed 27 check groups, LVS
-among them, and was still in DRC when this was committed, so it has given no verdict. The top's
+among them, and one of its DRC decks was still running after 5 h 36 min when this was committed,
+so it has given no verdict. The top's
 rows below come from a sign-off run of its `slack` and `clocks` groups alone and from the own
 checks. Each row names the run that made it.
 Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
@@ -106,10 +107,13 @@ on extracted wires resized one cell.
 
 Open:
 
-- The top's recorded sign-off run of release 1.2 had not finished when this was committed: 27
-  groups passed in 16 minutes, and the kit's DRC decks were still running, so `levels`, `drc`
-  and the record have no verdict (`signoff/pending`). `make ir-sum-check` and `make handoff`,
-  which read the finished run, were not run, and no `--release` run of the top was made.
+- The top's recorded sign-off run of release 1.2 has not finished: 27 groups passed in 16
+  minutes, and every DRC deck but one ended without a marker, but the part of the kit's extra
+  deck with the latch-up rules LU.c and LU.c1 was still running after 5 h 36 min when this was
+  committed, so `levels`, `drc` and the record have no verdict (`signoff/pending`, run record
+  runs/2026-12-25-release-4.rst). `make ir-sum-check` and `make handoff`, which read the
+  finished run, were not run, and no `--release` run of the top was made, since it runs the same
+  decks.
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
@@ -123,7 +127,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 27 min 6 s from a clean clone of commit 8e32a90, with the top's DRC running beside it.
+- CI took 27 min 52 s from a clean clone of commit 5b34807, with the top's DRC running beside it.
 
 ## Layout
 
