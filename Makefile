@@ -30,17 +30,17 @@ test: bench mutants
 model:
 	$(MAKE) -C protocol all
 
-# A message model whose join state ends on every take must be refused
+# A message model whose join state ends on every take must be refused. The
+# copy runs through the protocol makefile, which keeps a failed run's log as
+# dsk_messages.fail.log.
 model-bad:
 	@rm -rf $(BUILD)/model-bad && mkdir -p $(BUILD)/model-bad
-	@cp protocol/dsk_messages.m $(BUILD)/model-bad/
+	@cp protocol/dsk_messages.m protocol/Makefile $(BUILD)/model-bad/
 	patch -s -p1 --fuzz=0 -d $(BUILD)/model-bad < tests/cases/model_join_flag.patch
-	rumur --threads 4 --deadlock-detection off --output $(BUILD)/model-bad/dsk_messages.c $(BUILD)/model-bad/dsk_messages.m
-	cc -O2 -mcx16 -o $(BUILD)/model-bad/dsk_messages $(BUILD)/model-bad/dsk_messages.c -lpthread
-	@if timeout 300 $(BUILD)/model-bad/dsk_messages > $(BUILD)/model-bad/run.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -C $(BUILD)/model-bad BUILD=$(CURDIR)/$(BUILD)/model-bad/out MODELS=dsk_messages; then \
 	  echo "dsk_messages accepted a join state that every take ends"; exit 1; \
 	fi
-	@grep 'invariant "expected tag never behind a released cell" failed' $(BUILD)/model-bad/run.log
+	@grep 'invariant "expected tag never behind a released cell" failed' $(BUILD)/model-bad/out/dsk_messages.fail.log
 
 xcheck:
 	scripts/xcheck.sh

@@ -345,8 +345,8 @@ Command                                     Does
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any did. The
 top's sign-off reads the partition's, so the two run in turn. The partition's takes about half
-an hour, and the top's over five and a half hours, most of it in the latch-up part of the kit's extra DRC
-deck.
+an hour, and the top's over five and a half hours, most of it in the latch-up part of the kit's
+extra DRC deck.
 
 12 Open Items
 =============

@@ -3,7 +3,7 @@ design = "designs/dsk_top.json"
 
 # The DRC decks on a 3.3 x 1.5 mm die outlast the default time-outs. The top
 # holds fewer than 10,000 cells of its own, so the kit's extra rules run too,
-# and their latch-up deck took over five and a half hours here
+# and their latch-up deck takes hours on this die
 patience = 4
 
 # The final database and GDS are those of the post-route repair

@@ -19,9 +19,8 @@ Release 1.2 is laid out at both levels and meets every target measured so far, b
 partition is signed off, by its recorded run on commit 8e32a90 (runs/2026-12-25-release-4.rst).
 The top's recorded run, `make signoff-top` on the same commit, had passed 27 check groups, LVS
 among them, and one of its DRC decks was still running after 5 h 36 min when this was committed,
-so it has given no verdict. The top's
-rows below come from a sign-off run of its `slack` and `clocks` groups alone and from the own
-checks. Each row names the run that made it.
+so it has given no verdict. The top's rows below come from a sign-off run of its `slack` and
+`clocks` groups alone and from the own checks. Each row names the run that made it.
 Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
 commit, e6eb331.
 
