@@ -147,4 +147,4 @@ input budget to ``u_merge.cell_data[40]``.
 
 CI (``.ci/run``) passed from a clean clone of commit 8e32a90 in 27 min 6 s,
 and of commit 5b34807 in 27 min 52 s, both while the top's DRC ran beside
-it.
+it, and of commit 4079ea7 in 28 min 40 s.

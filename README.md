@@ -126,7 +126,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 27 min 52 s from a clean clone of commit 5b34807, with the top's DRC running beside it.
+- CI took 28 min 40 s from a clean clone of commit 4079ea7, the last before this note.
 
 ## Layout
 
