@@ -345,17 +345,16 @@ Command                                     Does
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any did. The
 top's sign-off reads the partition's, so the two run in turn. The partition's takes about half
-an hour, and the top's over five and a half hours, most of it in the latch-up part of the kit's
-extra DRC deck.
+an hour, and the top's five to six hours, most of it in the latch-up part of the kit's extra DRC
+deck.
 
 12 Open Items
 =============
 
-Release 1.2's partition is signed off by its recorded run, and its views are the ones an
-integrator reads. Release 1.2's top is laid out and meets setup, hold and clock slew, but its
-recorded sign-off run has given no verdict yet (README, Status), so its hand-off set does not
-exist yet. Release 1.0 remains the signed-off release, built from commit
-e6eb331. The figures of the block (slack, IR drop, utilization) are those of the runs that the
+Release 1.2 passed the recorded sign-off runs of both levels, and ``make handoff`` builds its
+set from them. No ``make signoff`` from a clean clone has been run on it yet (README, Status),
+so release 1.0, built from commit e6eb331, remains the release that such a run signed off. The
+figures of the block (slack, IR drop, utilization) are those of the runs that the
 README names, and no final slack is given here.
 
 The partition now meets the lookup result's output budget (section 4.2) by 0.448 ns, and the

@@ -104,7 +104,7 @@ On the same extraction, OpenSTA with the committed constraints reads
 ``make signoff-top`` (recorded) and the partition's recorded run
 (``signoff run signoff/dsk_plane.toml -j 5 --record``, in a folder of its own
 so that the top's run kept reading the partition's earlier run of the same
-GDS and RTL) both started on commit 8e32a90. The partition's run gave SIGNOFF
+GDS) both started on commit 8e32a90. The partition's run gave SIGNOFF
 PASS with 29 checks in 28 minutes, with the same figures as its run on
 2d57925 (setup +0.047 ns, hold +0.051 ns, IR drop 0.12% on VDD), so
 runs/signoff.csv did not change. A ``--release`` run of the partition on
@@ -120,11 +120,11 @@ parts, four at a time on one core each. By 12:15, 5 h 36 min after they
 started, every part but one had ended, and their logs and marker files held
 no marker. The longest of them, the rules other than latch-up and metal, took
 2 h 59 min. The part with the latch-up rules LU.c and LU.c1 was still
-running, so the run had no verdict when this record was committed, and the
-session's end stopped it. ``make ir-sum-check`` and ``make handoff`` need the
-finished run and were not run, and no ``--release`` run of the top was made,
-since its DRC runs the same decks (the top holds fewer than 10,000 cells of
-its own).
+running, so the run had no verdict when this record was committed. It ended
+a few minutes later and failed (runs/2026-12-25-release-5.rst). ``make
+ir-sum-check`` and ``make handoff`` need the finished run and were not run
+here, and no ``--release`` run of the top was made, since its DRC runs the
+same decks (the top holds fewer than 10,000 cells of its own).
 
 The own checks on the final top and the partition's sign-off runs:
 

@@ -15,13 +15,11 @@ final databases (`make pictures-final`, runs/2026-12-25-release-4.rst).
 
 ## Targets
 
-Release 1.2 is laid out at both levels and meets every target measured so far, but only its
-partition is signed off, by its recorded run on commit 8e32a90 (runs/2026-12-25-release-4.rst).
-The top's recorded run, `make signoff-top` on the same commit, had passed 27 check groups, LVS
-among them, and one of its DRC decks was still running after 5 h 36 min when this was committed,
-so it has given no verdict. The top's rows below come from a sign-off run of its `slack` and
-`clocks` groups alone and from the own checks. Each row names the run that made it.
-Release 1.0, the latest signed-off release, keeps its targets tables in the README of its
+Release 1.2 is signed off at each level by its recorded run: the partition on commit 8e32a90
+and the top on commit 3a1983e (runs/2026-12-25-release-4.rst, runs/2026-12-25-release-5.rst).
+The own checks below read those two runs. A single `make signoff` from a clean checkout, the run
+that signs off a release, has not been run on release 1.2 (Status). Each
+row names the run that made it. Release 1.0 keeps its targets tables in the README of its
 commit, e6eb331.
 
 | Target | Limit | Measured | Run |
@@ -31,14 +29,16 @@ commit, e6eb331.
 | Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | same run (goal `die_area_um2`) |
 | Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's sign-off extraction (its run on 2d57925, the same database) |
 | Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (OpenSTA on sign-off's extraction) | `signoff run --only slack,clocks` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
+| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,541 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (goals `die_area_um2`, `die_aspect`) |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns, setup in `shift` +2.588 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (OpenSTA on that run's extraction) | recorded sign-off run of the top (runs/2026-12-25-release-5.rst) |
 | Clock slew, top | at most 150 ps at the typical corner | 100.7 ps | same run (check `clocks`) |
-| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns | `scripts/flat_timing` on the extraction of the top's recorded run and the partition's recorded run (8e32a90) |
+| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns (`func`); setup +1.172 ns, hold +0.027 ns (`shift`) | `make flat-timing` on the extraction of both recorded runs |
 | Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition |
+| Static IR drop, both levels | 1.5% per level, 3% in all | top 0.06% (VDD) and 0.18% (VSS), so 0.18% and 0.27% in all | `make ir-sum-check` on both recorded runs |
 | Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | same run |
-| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | `signoff run --only coverage,mutants` on commit d42d8ad |
+| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | recorded sign-off run of the top |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (2 set aside by sign-off's rule and redrawn) | same run |
 | Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the recorded partition (commit 2d57925) |
 | Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
@@ -52,7 +52,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each) and `--release` on 8e32a90 (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), the top's recorded run on 8e32a90 has no verdict yet (DRC unfinished) |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each) and `--release` on 8e32a90 (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out); `dsk_top` recorded on 3a1983e (SIGNOFF PASS, 30 checks) and `--release` on 3a1983e (SIGNOFF PASS, 31 checks); no `make signoff` from a clean clone yet |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
@@ -101,18 +101,18 @@ message model fails with the join state ended on every take (`make model-bad`).
 Release 1.2's top was laid out without placement regions for its units, since a region kept
 every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top flow's slopes
 held to 0.6 ns (runs/2026-12-25-release-3.rst). Its final layout is the fourth, on the mended
-controller (runs/2026-12-25-release-4.rst). It met every stage from placement on, and its repair
-on extracted wires resized one cell.
+controller (runs/2026-12-25-release-4.rst). It met every stage from placement on, its repair
+on extracted wires resized one cell, and it passed its recorded and `--release` sign-off runs
+(runs/2026-12-25-release-5.rst).
 
 Open:
 
-- The top's recorded sign-off run of release 1.2 has not finished: 27 groups passed in 16
-  minutes, and every DRC deck but one ended without a marker, but the part of the kit's extra
-  deck with the latch-up rules LU.c and LU.c1 was still running after 5 h 36 min when this was
-  committed, so `levels`, `drc` and the record have no verdict (`signoff/pending`, run record
-  runs/2026-12-25-release-4.rst). `make ir-sum-check` and `make handoff`, which read the
-  finished run, were not run, and no `--release` run of the top was made, since it runs the same
-  decks.
+- No `make signoff` from a clean clone has been run on release 1.2 (`signoff/pending`). Each
+  level passed its recorded run in the working build, whose stages are redone by content, and
+  the own checks read those runs. The top's sign-off alone takes about five hours, 4 h 49 min of
+  it in the latch-up part of the kit's extra DRC deck on one core, so a clean run of both levels
+  from RTL would take about seven hours (an estimate from these runs and from release 1.0's clean
+  build of 1 h 21 min).
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
