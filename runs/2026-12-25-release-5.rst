@@ -108,3 +108,6 @@ lookup result path (OpenSTA)   +1.170 ns into ``u_ctrl.lkp_tag[5]``, +1.109 ns a
 The scan shift, reset simulation, handshake simulation, floorplan and
 lookup-check results of runs/2026-12-25-release-4.rst were made on the same
 databases and were not repeated.
+
+CI (``.ci/run``) passed from a clean clone of commit 121151b in 23 min 21 s,
+after both sign-off runs had ended.
