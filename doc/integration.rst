@@ -354,8 +354,8 @@ deck.
 Release 1.2 passed the recorded sign-off runs of both levels, and ``make handoff`` builds its
 set from them. No ``make signoff`` from a clean clone has been run on it yet (README, Status),
 so release 1.0, built from commit e6eb331, remains the release that such a run signed off. The
-figures of the block (slack, IR drop, utilization) are those of the runs that the
-README names, and no final slack is given here.
+figures of the block (slack, IR drop, utilization) are those of the runs that the README names,
+and no final slack is given here.
 
 The partition now meets the lookup result's output budget (section 4.2) by 0.448 ns, and the
 tight side of that interface is the top's.

@@ -95,8 +95,8 @@ Check                          Result
 =============================  ====================================================
 ``make flat-timing``           func setup +0.185 ns (slow), hold +0.027 ns (fast);
                                shift setup +1.172 ns, hold +0.027 ns; 954 nets
-                               unannotated, as in every run before
-lookup result path (OpenSTA)   +1.170 ns into ``u_ctrl.lkp_tag[5]``, +1.109 ns at
+                               unannotated (``loaded_missing=0``)
+lookup result path, OpenSTA    +1.170 ns into ``u_ctrl.lkp_tag[5]``, +1.109 ns at
                                the worst path into the controller's lookup state,
                                one cycle, no exception
 ``make ir-sum-check``          VDD 1.48 + 0.66 = 2.14 mV (0.18%), VSS 1.05 + 2.15
@@ -105,7 +105,9 @@ lookup result path (OpenSTA)   +1.170 ns into ``u_ctrl.lkp_tag[5]``, +1.109 ns a
                                compared with both sign-off reports
 =============================  ====================================================
 
-The scan shift, reset simulation, handshake simulation, floorplan and
+The lookup result path was read in an OpenSTA session by hand, with the
+committed constraints and the slow corner's extraction of the recorded run.
+Its script is not in the tree. The scan shift, reset simulation, handshake simulation, floorplan and
 lookup-check results of runs/2026-12-25-release-4.rst were made on the same
 databases and were not repeated.
 

@@ -137,3 +137,4 @@ route,dsk_top,2026-12-25-release-4 run 4 (extracted; before repair),bb076e2,0.22
 repair,dsk_top,2026-12-25-release-4 run 4 (round 1; clock slew stage),bb076e2,0.224,,0.053,,,
 signoff,dsk_plane,2026-12-25-release-4 recorded run (SIGNOFF PASS),8e32a90,0.047,0.000,0.051,0,0,256491
 signoff,dsk_top,2026-12-25-release-5 recorded make signoff-top (SIGNOFF PASS),3a1983e,0.224,0.000,0.053,0,0,133340
+signoff,dsk_top,2026-12-25-release-5 recorded make signoff-top on 8e32a90 (SIGNOFF FAIL: levels read a stale partition report),8e32a90,0.224,0.000,0.053,0,0,133340

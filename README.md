@@ -18,27 +18,26 @@ final databases (`make pictures-final`, runs/2026-12-25-release-4.rst).
 Release 1.2 is signed off at each level by its recorded run: the partition on commit 8e32a90
 and the top on commit 3a1983e (runs/2026-12-25-release-4.rst, runs/2026-12-25-release-5.rst).
 The own checks below read those two runs. A single `make signoff` from a clean checkout, the run
-that signs off a release, has not been run on release 1.2 (Status). Each
-row names the run that made it. Release 1.0 keeps its targets tables in the README of its
-commit, e6eb331.
+that signs off a release, has not been run on release 1.2 (Status). Each row names the run that
+made it. Release 1.0 keeps its targets tables in the README of its commit, e6eb331.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (goal `bench_cycles_per_cell`) |
+| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (8e32a90, goal `bench_cycles_per_cell`) |
 | Latency, aligned lanes and planes | at most 16 cycles | 13 (13 to 15 over the runs) | same run (`bench_latency_cycles`) |
 | Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | same run (goal `die_area_um2`) |
 | Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's sign-off extraction (its run on 2d57925, the same database) |
-| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition |
-| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,541 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (goals `die_area_um2`, `die_aspect`) |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns, setup in `shift` +2.588 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (OpenSTA on that run's extraction) | recorded sign-off run of the top (runs/2026-12-25-release-5.rst) |
+| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition (8e32a90) |
+| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,541 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (3a1983e, goals `die_area_um2`, `die_aspect`) |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns, setup in `shift` +2.588 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (an OpenSTA session by hand on that run's extraction, not in the tree) | recorded sign-off run of the top (3a1983e, runs/2026-12-25-release-5.rst) |
 | Clock slew, top | at most 150 ps at the typical corner | 100.7 ps | same run (check `clocks`) |
-| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns (`func`); setup +1.172 ns, hold +0.027 ns (`shift`) | `make flat-timing` on the extraction of both recorded runs |
-| Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition |
-| Static IR drop, both levels | 1.5% per level, 3% in all | top 0.06% (VDD) and 0.18% (VSS), so 0.18% and 0.27% in all | `make ir-sum-check` on both recorded runs |
+| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns (`func`); setup +1.172 ns, hold +0.027 ns (`shift`) | `make flat-timing` on the extraction of both recorded runs, at commit 3a1983e |
+| Static IR drop, both levels | 1.5% per level, 3% in all | top 0.06% (VDD) and 0.18% (VSS), so 0.18% and 0.27% in all | `make ir-sum-check` on both recorded runs, at commit 3a1983e |
+| Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition (8e32a90) |
 | Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | same run |
-| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | recorded sign-off run of the top |
+| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | recorded sign-off run of the top (3a1983e) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (2 set aside by sign-off's rule and redrawn) | same run |
 | Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the recorded partition (commit 2d57925) |
 | Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
