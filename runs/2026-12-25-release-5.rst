@@ -112,4 +112,4 @@ lookup-check results of runs/2026-12-25-release-4.rst were made on the same
 databases and were not repeated.
 
 CI (``.ci/run``) passed from a clean clone of commit 121151b in 23 min 21 s,
-after both sign-off runs had ended.
+after both sign-off runs had ended, and of commit a72e593 in 25 min 7 s.

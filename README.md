@@ -125,7 +125,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 23 min 21 s from a clean clone of commit 121151b, the last before this note.
+- CI took 25 min 7 s from a clean clone of commit a72e593, the last before this note.
 
 ## Layout
 
