@@ -75,6 +75,7 @@ ci: test coverage xcheck handshake-sim handshake-sim-bad
 	scripts/scanshift $(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) fpcheck-bad
 	$(MAKE) fpcheck-channels-bad
+	$(MAKE) antenna-check-bad
 	$(MAKE) lookup-check-bad LOOKUP_DB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(MAKE) ir-sum-check-cases
 	$(MAKE) flat-timing-bad
@@ -98,7 +99,7 @@ signoff-plane signoff-top: signoff-%:
 	@tail -1 $(BUILD)/checks/signoff_$*.log | grep -q "^SIGNOFF PASS"
 
 SIGNOFF_STEPS = signoff-plane signoff-top scanshift scanshift-top xcheck handshake-sim fpcheck-final \
-                lookup-check ir-sum-check flat-timing
+                lookup-check ir-sum-check flat-timing antenna-check
 
 # Both levels to their repaired GDS, then both sign-off configurations and
 # every own check. Every step runs even when one fails, and the target fails

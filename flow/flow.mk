@@ -88,7 +88,7 @@ TOP_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
 TOP_CTS_INPUTS = $(FLOW_DIR)/dsk_top/cts.tcl
 TOP_GRT_INPUTS = $(FLOW_DIR)/dsk_top/grt.tcl
 
-.PHONY: synth-plane place-plane grt-plane route-plane repair-plane plane-views ci-flow ci-early place-top route-top repair-top pictures-final fpcheck fpcheck-final fpcheck-bad fpcheck-channels-bad early pictures
+.PHONY: synth-plane place-plane grt-plane route-plane repair-plane plane-views ci-flow ci-early place-top route-top repair-top pictures-final fpcheck fpcheck-final fpcheck-bad fpcheck-channels-bad antenna-check antenna-check-bad early pictures
 
 # ------------------------------------------------------------------------------
 # Partition
@@ -227,6 +227,37 @@ fpcheck-channels-bad:
 	  cat $(FLOW_BUILD)/fpcheck_channels_bad.log; echo "fpcheck accepted a channel wider than 40 um"; exit 1; \
 	fi
 	@grep "FPCHECK FAIL channel u_plane1 to u_plane2 is .* more than 40" $(FLOW_BUILD)/fpcheck_channels_bad.log
+
+# Cumulative antenna ratios of both repaired GDS files, a diode counted only
+# from the metal that joins it, with the SRAMs' and the partitions' own metal
+# and gates. Both levels run even when the first fails.
+ANTENNA_THREADS ?= 4
+
+antenna-check:
+	@rc=0; \
+	$(PROJECT_ROOT)/scripts/antenna_check --threads $(ANTENNA_THREADS) $(PLANE_REPAIR)/6_final.gds dsk_plane $(FLOW_BUILD)/antenna/dsk_plane || rc=1; \
+	$(PROJECT_ROOT)/scripts/antenna_check --threads $(ANTENNA_THREADS) $(TOP_REPAIR)/6_final.gds dsk_top $(FLOW_BUILD)/antenna/dsk_top || rc=1; \
+	exit $$rc
+
+# The bad case holds a gate with a long Metal1 wire and no diode, and a gate
+# with a long Metal2 wire whose diode only Metal3 joins. The check must refuse
+# both, and the kit's deck as it is only the first.
+ANTENNA_BAD = $(FLOW_BUILD)/antenna-bad
+
+antenna-check-bad:
+	@rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/cases/antenna_bad.py $(ANTENNA_BAD)/antenna_bad.gds
+	@if $(PROJECT_ROOT)/scripts/antenna_check $(ANTENNA_BAD)/antenna_bad.gds antenna_bad $(ANTENNA_BAD)/strict > $(ANTENNA_BAD)/strict.log; then \
+	  cat $(ANTENNA_BAD)/strict.log; echo "antenna_check accepted a gate whose diode only Metal3 joins"; exit 1; \
+	fi
+	@grep -q "^ANTENNA_CHECK FAIL Ant.b from Metal1, ratio 246.5, cell no_diode " $(ANTENNA_BAD)/strict.log
+	@grep -q "^ANTENNA_CHECK FAIL Ant.b from Metal2, ratio 462.2, cell high_diode " $(ANTENNA_BAD)/strict.log
+	@if $(PROJECT_ROOT)/scripts/antenna_check --kit $(ANTENNA_BAD)/antenna_bad.gds antenna_bad $(ANTENNA_BAD)/kit > $(ANTENNA_BAD)/kit.log; then \
+	  cat $(ANTENNA_BAD)/kit.log; echo "the kit's deck accepted a gate with no diode"; exit 1; \
+	fi
+	@grep -q "^ANTENNA_CHECK FAIL Ant.b from Metal1, ratio 246.5, cell no_diode " $(ANTENNA_BAD)/kit.log
+	@! grep -q "high_diode" $(ANTENNA_BAD)/kit.log
+	@echo "antenna-check-bad: the strict check refused both gates, the kit's deck only the one without a diode"
 
 early:
 	cd $(PROJECT_ROOT) && signoff run signoff/dsk_plane.toml --early $(PLANE_RESULTS)/3_place.odb
