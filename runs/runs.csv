@@ -138,3 +138,9 @@ repair,dsk_top,2026-12-25-release-4 run 4 (round 1; clock slew stage),bb076e2,0.
 signoff,dsk_plane,2026-12-25-release-4 recorded run (SIGNOFF PASS),8e32a90,0.047,0.000,0.051,0,0,256491
 signoff,dsk_top,2026-12-25-release-5 recorded make signoff-top (SIGNOFF PASS),3a1983e,0.224,0.000,0.053,0,0,133340
 signoff,dsk_top,2026-12-25-release-5 recorded make signoff-top on 8e32a90 (SIGNOFF FAIL: levels read a stale partition report),8e32a90,0.224,0.000,0.053,0,0,133340
+grt,dsk_plane,2026-12-26-antenna-1 (876 antenna cells at the SRAM pins),5aa34cd,-0.070,,,,,
+route,dsk_plane,2026-12-26-antenna-1 (extracted; before repair),5aa34cd,-0.016,,0.058,,0,
+repair,dsk_plane,2026-12-26-antenna-1 (two rounds),5aa34cd,0.005,,0.058,,0,
+signoff,dsk_plane,2026-12-26-antenna-1 recorded make signoff-plane (SIGNOFF PASS),5aa34cd,0.007,0.000,0.058,0,0,261272
+route,dsk_top,2026-12-26-antenna-1 (extracted; before repair),5aa34cd,0.267,,0.016,,0,
+repair,dsk_top,2026-12-26-antenna-1 (round 1; clock slew stage),5aa34cd,0.267,,0.056,,,
