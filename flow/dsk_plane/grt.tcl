@@ -18,11 +18,10 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 # The router's antenna check does not see the metal and gates inside an
-# SRAM, and it counts a diode that only a higher metal joins. Measured on the
-# GDS, with the SRAM's own metal and a diode counted only from the metal that
-# joins it, a tie net to the parity SRAM reached 227 on Metal3 against 200.
-# An antenna cell goes beside each SRAM input and beside each gate input that
-# an SRAM output drives, and detailed placement finds it a legal site.
+# SRAM, so a net that reaches an SRAM pin can break the rule in the GDS
+# while the check passes. An antenna cell goes beside each SRAM input and
+# beside each gate input that an SRAM output drives, and detailed placement
+# finds it a legal site.
 set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
 proc add_antenna {net x y} {
   set count [llength [[ord::get_db_block] getInsts]]
