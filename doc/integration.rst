@@ -62,6 +62,12 @@ band. The corridor group lies over the corridor east of the SRAM stack, between 
 787 um, where the south SRAMs' read data comes up. The lane pins start 16 um east of the parity
 SRAM, with lane 0 at the west end.
 
+The partition's abstract carries no antenna figures, while its GDS holds the metal and gates
+that its signal pins join. A level that places the partition puts an antenna cell
+(``sg13g2_antennanp``) beside each partition input and beside each gate input that a partition
+output drives, as ``dsk_top`` does. Inside the partition, an antenna cell stands beside each SRAM
+input and beside each gate input that an SRAM output drives.
+
 The supply pins are vertical TopMetal1 straps, 4.0 um wide, over the full height of the core.
 They are listed below by the x of their centres.
 
@@ -338,24 +344,30 @@ Command                                     Does
 ``make signoff``                            both levels to GDS, then both sign-off
                                             configurations and every own check (scan shift,
                                             reset simulation, handshake simulation, floorplan,
-                                            lookup path, summed IR drop, flat timing)
+                                            lookup path, summed IR drop, flat timing, antenna
+                                            ratio on both GDS files)
 ``make flat-timing``                        flat timing alone, on both sign-off runs
 ``make handoff``                            the hand-off set of section 10
 ==========================================  ====================================================
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any did. The
-top's sign-off reads the partition's, so the two run in turn. The partition's takes about half
-an hour, and the top's five to six hours, most of it in the latch-up part of the kit's extra DRC
-deck.
+top's sign-off reads the partition's, so the two run in turn. On commit 5aa34cd the partition's
+took 14 minutes and the top's 3 h 4 min, most of it in the latch-up part of the kit's extra DRC
+deck, which runs on one core.
 
 12 Open Items
 =============
 
-Release 1.2 passed the recorded sign-off runs of both levels, and ``make handoff`` builds its
-set from them. No ``make signoff`` from a clean clone has been run on it yet (README, Status),
-so release 1.0, built from commit e6eb331, remains the release that such a run signed off. The
-figures of the block (slack, IR drop, utilization) are those of the runs that the README names,
-and no final slack is given here.
+Release 1.2, laid out again with antenna cells at the partition's SRAM pins on commit 5aa34cd,
+passed the recorded sign-off runs of both levels on that commit, and ``make handoff`` builds its
+set from them (HANDOFF PASS, 25 files, on those runs). No ``make signoff`` from a clean clone has been
+run on it yet (README, Status), so release 1.0, built from commit e6eb331, remains the release
+that such a run signed off. The figures of the block (slack, IR drop, utilization) are those of
+the runs that the README names, and no final slack is given here.
 
-The partition now meets the lookup result's output budget (section 4.2) by 0.448 ns, and the
+One net inside the partition, the input of a corridor buffer, has a summed antenna ratio of 200.3
+against 200 when its driver counts only from the metal that joins it (``make antenna-check``,
+README, Status).
+
+The partition now meets the lookup result's output budget (section 4.2) by 0.434 ns, and the
 tight side of that interface is the top's.

@@ -144,3 +144,4 @@ repair,dsk_plane,2026-12-26-antenna-1 (two rounds),5aa34cd,0.005,,0.058,,0,
 signoff,dsk_plane,2026-12-26-antenna-1 recorded make signoff-plane (SIGNOFF PASS),5aa34cd,0.007,0.000,0.058,0,0,261272
 route,dsk_top,2026-12-26-antenna-1 (extracted; before repair),5aa34cd,0.267,,0.016,,0,
 repair,dsk_top,2026-12-26-antenna-1 (round 1; clock slew stage),5aa34cd,0.267,,0.056,,,
+signoff,dsk_top,2026-12-26-antenna-1 recorded make signoff-top (SIGNOFF PASS),5aa34cd,0.268,0.000,0.056,0,0,132433

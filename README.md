@@ -10,38 +10,41 @@ the merge and the APB3 registers.
 <img src="runs/dsk_top_final.png" alt="Routed top" width="480"> <img src="runs/dsk_plane_final.png" alt="Routed plane partition" width="150">
 
 The routed top (four partitions, the controller, merge and registers above planes 1 to 3) and
-one routed partition (table band above the SRAM stack, lane logic below it), from release 1.2's
-final databases (`make pictures-final`, runs/2026-12-25-release-4.rst).
+one routed partition (table band above the SRAM stack, lane logic below it, antenna cells in rows
+along the SRAMs' pin edges), from release 1.2's final databases on commit 5aa34cd (`make
+pictures-final`, runs/2026-12-26-antenna-1.rst).
 
 ## Targets
 
-Release 1.2 is signed off at each level by its recorded run: the partition on commit 8e32a90
-and the top on commit 3a1983e (runs/2026-12-25-release-4.rst, runs/2026-12-25-release-5.rst).
-The own checks below read those two runs. A single `make signoff` from a clean checkout, the run
-that signs off a release, has not been run on release 1.2 (Status). Each row names the run that
-made it. Release 1.0 keeps its targets tables in the README of its commit, e6eb331.
+Release 1.2's layout was built again on commit 5aa34cd, with antenna cells at the partition's
+SRAM pins (Status). Each level passed its recorded sign-off run on that commit
+(runs/2026-12-26-antenna-1.rst), and the own checks below read those two runs. A single `make
+signoff` from a clean checkout, the run that signs off a release, has not been run on release 1.2
+(Status). Each row names the run that made it. Release 1.0 keeps its targets tables in the README
+of its commit, e6eb331.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (8e32a90, goal `bench_cycles_per_cell`) |
+| Cell throughput | at most 4.0 cycles per cell | 4.0 | recorded sign-off run of the partition (5aa34cd, goal `bench_cycles_per_cell`) |
 | Latency, aligned lanes and planes | at most 16 cycles | 13 (13 to 15 over the runs) | same run (`bench_latency_cycles`) |
 | Partition area | at most 850,000 um2 | 848,167 um2 (790.08 x 1073.52 um) | same run (goal `die_area_um2`) |
-| Tag lookup in one cycle | register to register at the slow corner | +0.216 ns, 25 cells deep, no exception | `make lookup-check` on the partition's sign-off extraction (its run on 2d57925, the same database) |
-| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.047 ns (scan enable to a clock gate; lookup result +0.448 ns at its 5.85 ns budget), hold +0.051 ns | recorded sign-off run of the partition (8e32a90) |
-| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,541 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (3a1983e, goals `die_area_um2`, `die_aspect`) |
-| Setup and hold, extracted, both modes, top | no negative slack | setup +0.224 ns (scan enable's input budget), hold +0.053 ns, setup in `shift` +2.588 ns; the lookup result path from the partitions to `lkp_tag` has +1.170 ns in one cycle (an OpenSTA session by hand on that run's extraction, not in the tree) | recorded sign-off run of the top (3a1983e, runs/2026-12-25-release-5.rst) |
-| Clock slew, top | at most 150 ps at the typical corner | 100.7 ps | same run (check `clocks`) |
-| Flat timing, both levels | no negative slack | setup +0.185 ns, hold +0.027 ns (`func`); setup +1.172 ns, hold +0.027 ns (`shift`) | `make flat-timing` on the extraction of both recorded runs, at commit 3a1983e |
-| Static IR drop, both levels | 1.5% per level, 3% in all | top 0.06% (VDD) and 0.18% (VSS), so 0.18% and 0.27% in all | `make ir-sum-check` on both recorded runs, at commit 3a1983e |
-| Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition (8e32a90) |
-| Clock slew, partition | at most 150 ps at the typical corner | 97.3 ps | same run (check `clocks`) |
+| Tag lookup in one cycle | register to register at the slow corner | +0.347 ns, 25 cells deep, no exception | `make lookup-check` on the partition's sign-off extraction (5aa34cd) |
+| Setup and hold, extracted, both modes, partition | no negative slack | setup +0.007 ns (scan enable to a clock gate; lookup result +0.434 ns at its 5.85 ns budget), hold +0.058 ns | recorded sign-off run of the partition (5aa34cd) |
+| Top area and aspect | at most 5,010,000 um2, width over height 1.8 to 2.4 | 4,848,541 um2, 2.30 (3340.32 x 1451.52 um) | recorded sign-off run of the top (5aa34cd, goals `die_area_um2`, `die_aspect`) |
+| Setup and hold, extracted, both modes, top | no negative slack | setup +0.268 ns (scan enable's input budget into `u_plane2/scan_en`), hold +0.056 ns, setup in `shift` +2.291 ns | recorded sign-off run of the top (5aa34cd) |
+| Clock slew, top | at most 150 ps at the typical corner | 105.0 ps | same run (check `clocks`) |
+| Flat timing, both levels | no negative slack | setup +0.169 ns, hold +0.013 ns (`func`); setup +1.420 ns, hold +0.013 ns (`shift`) | `make flat-timing` on the extraction of both recorded runs (5aa34cd) |
+| Static IR drop, both levels | 1.5% per level, 3% in all | top 0.05% (VDD) and 0.19% (VSS), so 0.18% and 0.27% in all | `make ir-sum-check` on both recorded runs (5aa34cd) |
+| Static IR drop, partition | 1.5% | 0.12% (VDD), 0.09% (VSS) | recorded sign-off run of the partition (5aa34cd) |
+| Clock slew, partition | at most 150 ps at the typical corner | 90.1 ps | same run (check `clocks`) |
 | Coverage, partition | 90% of lines and branches | 100% and 100% (293 lines, 116 branches) | same run |
 | Mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is equivalent, design review section 4.1) | same run |
-| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | recorded sign-off run of the top (3a1983e) |
+| Coverage, top | 90% of lines and branches | 100% and 100% (579 lines, 230 branches) | recorded sign-off run of the top (5aa34cd) |
 | Mutants, top | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (2 set aside by sign-off's rule and redrawn) | same run |
-| Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the recorded partition (commit 2d57925) |
-| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the final top of commit bb076e2 (runs/2026-12-25-release-4.rst) |
-| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` in CI on commit 8e32a90 |
+| Antenna ratio on the GDS, both levels | at most 200 on each layer, summed up the layers, a diode counted only from the metal that joins it (at most 220 stands) | 200.3 on one net of the partition (the input of a corridor buffer, from Metal4), in each of the four at the top, a miss of 200 within the check's 220; no other gate over 200 | `make antenna-check` on both repaired GDS files (5aa34cd) |
+| Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the repaired partition (5aa34cd) |
+| Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the repaired top (5aa34cd) |
+| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` on commit 5aa34cd |
 
 ## Releases
 
@@ -51,7 +54,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels | `dsk_plane` recorded on 2d57925 and on 8e32a90 (SIGNOFF PASS, 29 checks each) and `--release` on 8e32a90 (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out); `dsk_top` recorded on 3a1983e (SIGNOFF PASS, 30 checks) and `--release` on 3a1983e (SIGNOFF PASS, 31 checks); no `make signoff` from a clean clone yet |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and five faults mended, laid out anew at both levels, with antenna cells at the partition's SRAM pins from commit 5aa34cd | on 5aa34cd: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks); the layout before the antenna cells: `dsk_plane` recorded on 2d57925 and 8e32a90 and `--release` on 8e32a90, `dsk_top` recorded and `--release` on 3a1983e (all SIGNOFF PASS); no `make signoff` from a clean clone yet |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
@@ -99,19 +102,31 @@ message model fails with the join state ended on every take (`make model-bad`).
 
 Release 1.2's top was laid out without placement regions for its units, since a region kept
 every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top flow's slopes
-held to 0.6 ns (runs/2026-12-25-release-3.rst). Its final layout is the fourth, on the mended
-controller (runs/2026-12-25-release-4.rst). It met every stage from placement on, its repair
-on extracted wires resized one cell, and it passed its recorded and `--release` sign-off runs
-(runs/2026-12-25-release-5.rst).
+held to 0.6 ns (runs/2026-12-25-release-3.rst, runs/2026-12-25-release-4.rst).
+
+The partition places an antenna cell beside each SRAM input and beside each gate input that an
+SRAM output drives, before global routing (876 cells), as the top does at the partitions' edges,
+because the router's check does not see the metal and gates inside an SRAM, and the kit's antenna
+deck counts a diode or driver that any metal joins. `make antenna-check` measures both GDS files
+with the SRAMs' and partitions' own metal and a diode or driver counted only from the metal that
+joins it, and finds no SRAM gate over 200 at either level. Both levels were laid out on commit
+5aa34cd and passed their recorded sign-off runs there (runs/2026-12-26-antenna-1.rst).
 
 Open:
 
 - No `make signoff` from a clean clone has been run on release 1.2 (`signoff/pending`). Each
-  level passed its recorded run in the working build, whose stages are redone by content, and
-  the own checks read those runs. The top's sign-off alone takes about five hours, 4 h 49 min of
-  it in the latch-up part of the kit's extra DRC deck on one core, so a clean run of both levels
-  from RTL would take about seven hours (an estimate from these runs and from release 1.0's clean
-  build of 1 h 21 min).
+  level passed its recorded run on commit 5aa34cd in a build folder that started empty, built
+  with `make repair-plane` and `make repair-top`, and the own checks read those runs. There the
+  flows of both levels took about one hour, the partition's sign-off 14 min and the top's 3 h 4 min,
+  2 h 51 min of it in the kit's DRC decks, whose latch-up part runs on one core, so a clean run of
+  both levels would take about four and a half hours (an estimate from those runs).
+- One net of the partition, the input of the corridor buffer `corridor_far_816091` driven by
+  `corridor_near_816092` across the corridor, has a summed antenna ratio of 200.3 from Metal4
+  against 200, with its driver counted only from the metal that joins it (`make antenna-check`,
+  in each of the four partitions at the top). It stands within the check's 220, and it is a miss
+  of the limit of 200.
+- The top's `--release` run was not made on commit 5aa34cd, and the lookup result path from the
+  partitions to the controller was read by hand (+1.170 ns) only on the former layout.
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
@@ -125,7 +140,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 25 min 7 s from a clean clone of commit a72e593, the last before this note.
+- CI took 13 min 54 s from a clean clone of commit 22435cf.
 
 ## Layout
 
@@ -137,7 +152,7 @@ Open:
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing and repair scripts per level, the ECO stage and the hand-off |
 | `eco/` | release 1.0's ECO and revision 2 as patches, outside make (they apply at commit fbde120) |
-| `scripts/` | own checks: floorplan, scan shift, four-state reset simulation, lookup path, IR sum, flat timing |
+| `scripts/` | own checks: floorplan, scan shift, four-state reset simulation, lookup path, IR sum, flat timing, antenna ratio on the GDS |
 | `tests/cases/` | inputs of the own checks, bad cases included |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
@@ -153,7 +168,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | Command | Does |
 |---|---|
 | `make test` | the test command: lock, design and bench sign-off checks at both levels, then mutants |
-| `make signoff` | both levels from the committed files to their repaired GDS, then both sign-off configurations with `--record` and every own check (scan shift, four-state reset simulation, handshake simulation, floorplan and channels, lookup path, summed IR drop, flat timing); fails if any of them fails |
+| `make signoff` | both levels from the committed files to their repaired GDS, then both sign-off configurations with `--record` and every own check (scan shift, four-state reset simulation, handshake simulation, floorplan and channels, lookup path, summed IR drop, flat timing, antenna ratio); fails if any of them fails |
 | `make coverage` | line and branch coverage of the bench |
 | `make model` | both protocol models (outside CI, a few minutes); `make model-bad` must see the message model fail with a join state that every take ends |
 | `make xcheck` | four-state reset simulation in Icarus |
@@ -166,6 +181,7 @@ KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur (D
 | `make plane-views` | the repaired partition's abstract and timing views, one corner per session |
 | `make signoff-plane`, `make signoff-top` | one level's sign-off run with `--record` |
 | `make lookup-check`, `make ir-sum-check`, `make flat-timing` | own checks of the lookup path, the summed IR drop and flat timing, on the sign-off runs |
+| `make antenna-check` | summed antenna ratio of both repaired GDS files, with the SRAMs' and partitions' own metal and a diode counted only from the metal that joins it (KLayout, a strict copy of the kit's deck made at run time); `make antenna-check-bad` must see it refuse a generated bad case |
 | `make fpcheck`, `make fpcheck-final` | floorplan, channel and scan targets of both placed, or both final, levels |
 | `make pictures-final` | the layout pictures above |
 | `make handoff` | the hand-off set in `build/handoff/base` |
