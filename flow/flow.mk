@@ -71,7 +71,7 @@ PLANE_PLACE_INPUTS = $(FLOW_DIR)/dsk_plane/chains.tcl
 PLANE_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
 PLANE_CTS_INPUTS = $(FLOW_DIR)/dsk_plane/cts.tcl $(FLOW_DIR)/dsk_plane/corridor.tcl \
                    $(FLOW_DIR)/dsk_plane/pre_cts.tcl $(FLOW_DIR)/dsk_plane/sram_clocks.tcl
-PLANE_GRT_INPUTS = $(FLOW_DIR)/dsk_plane/grt.tcl
+PLANE_GRT_INPUTS = $(FLOW_DIR)/dsk_plane/grt.tcl $(FLOW_DIR)/tcl/antenna_cells.tcl
 REPAIR_INPUTS    = $(FLOW_DIR)/tcl/repair_routed.tcl
 VIEW_INPUTS      = $(FLOW_DIR)/tcl/write_views.tcl
 TOP_CLOCK_INPUTS = $(FLOW_DIR)/tcl/clock_slew.tcl $(FLOW_DIR)/tcl/eco_logic.tcl
@@ -86,7 +86,7 @@ TOP_FLOORPLAN_INPUTS = $(FLOW_DIR)/dsk_top/floorplan.tcl $(FLOW_DIR)/dsk_top/row
 TOP_PLACE_INPUTS = $(FLOW_DIR)/dsk_top/chains.tcl
 TOP_DETAIL_INPUTS = $(FLOW_DIR)/tcl/repair_placed.tcl
 TOP_CTS_INPUTS = $(FLOW_DIR)/dsk_top/cts.tcl
-TOP_GRT_INPUTS = $(FLOW_DIR)/dsk_top/grt.tcl
+TOP_GRT_INPUTS = $(FLOW_DIR)/dsk_top/grt.tcl $(FLOW_DIR)/tcl/antenna_cells.tcl
 
 .PHONY: synth-plane place-plane grt-plane route-plane repair-plane plane-views ci-flow ci-early place-top route-top repair-top pictures-final fpcheck fpcheck-final fpcheck-bad fpcheck-channels-bad antenna-check antenna-check-bad early pictures
 

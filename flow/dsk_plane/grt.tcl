@@ -17,42 +17,13 @@ foreach net [$block getNets] {
 # Antenna cells at the SRAMs' pins
 # ------------------------------------------------------------------------------
 
-# The router's antenna check does not see the metal and gates inside an
-# SRAM, so a net that reaches an SRAM pin can break the rule in the GDS
-# while the check passes. An antenna cell goes beside each SRAM input and
-# beside each gate input that an SRAM output drives, and detailed placement
-# finds it a legal site.
-set antenna_master [[ord::get_db] findMaster sg13g2_antennanp]
-proc add_antenna {net x y} {
-  set count [llength [[ord::get_db_block] getInsts]]
-  set inst [odb::dbInst_create [ord::get_db_block] $::antenna_master "sram_antenna_$count"]
-  $inst setLocation [to_dbu $x] [to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-set ::antenna_master $antenna_master
+source $::env(DSK_FLOW)/tcl/antenna_cells.tcl
 
-set added 0
+set srams {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_antenna $net [microns $x] [microns $y]
-      incr added
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal]} continue
-        if {[[[$load getInst] getMaster] isBlock]} continue
-        lassign [$load getAvgXY] found x y
-        add_antenna $net [microns $x] [microns $y]
-        incr added
-      }
-    }
-  }
+  if {[[$inst getMaster] isBlock]} { lappend srams $inst }
 }
+set added [add_block_antennas $srams sram_antenna]
 utl::info FLW 963 "Added $added antenna cells at the SRAMs' pins"
 
 detailed_placement
