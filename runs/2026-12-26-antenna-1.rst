@@ -154,6 +154,30 @@ top, repaired (5aa34cd)         PASS, 576 s: the same 3 gate shapes, in the
                                 partition's cell, and none of the top's
 ==============================  ==============================================
 
+The first run on the partition, on commit 5aa34cd, failed without a
+verdict on the layout::
+
+    ERROR: RuntimeError: Unable to open file: .../dsk_plane/repair//build/flow/antenna/dsk_plane/antenna.lyrdb (errno=2) in ReportDatabase::save
+    ANTENNA_CHECK FAIL klayout wrote no report, see build/flow/antenna/dsk_plane/antenna.log
+
+KLayout takes a relative report path from the input's folder. Commit
+a692bd7 gives it absolute paths, and the runs in the table used that
+commit's script. The partition's run ended with::
+
+    ANTENNA_CHECK stands (at most 220) Ant.b from Metal4, ratio 200.3, cell dsk_plane gate ((768.195,220.12;768.195,220.96;768.325,220.96;768.325,220.12))
+    ANTENNA_CHECK stands (at most 220) Ant.b from Metal4, ratio 200.3, cell dsk_plane gate ((768.705,220.12;768.705,220.96;768.835,220.96;768.835,220.12))
+    ANTENNA_CHECK stands (at most 220) Ant.b from Metal4, ratio 200.3, cell dsk_plane gate ((768.705,221.69;768.705,222.43;768.835,222.43;768.835,221.69))
+    ANTENNA_CHECK PASS 6_final.gds dsk_plane, strict deck, 3 gate shapes and 0 other shapes marked, 0 over 220 or of another rule, 221 s
+
+================================  ==================================  ==================================
+Figure                            former layout (routed, no cells)    layout of 5aa34cd (repaired)
+================================  ==================================  ==================================
+gate shapes marked                10                                  3
+inside an SRAM                    10 (2 parity, 8 south data)         0
+over 220                          2, at 226.1                         0
+highest ratio                     226.1                               200.3
+================================  ==================================  ==================================
+
 The three shapes are the input of ``corridor_far_816091`` (``sg13g2_buf_4``,
 at 768 um east, 220 um north in the partition), driven across the corridor
 by ``corridor_near_816092`` alone. No SRAM gate is marked on either level.
@@ -187,9 +211,23 @@ Check                          Result
 The lookup result path from the partitions to the controller was not read
 by hand on this layout (it was +1.170 ns on the former one).
 
+The README's figure for release 1.0's registers was made again by hand on
+commit c5a8e9c: ``scripts/handshake_sim`` with ``rtl/dsk_regs.sv`` of commit
+e6eb331 in place of the current one gave ``HANDSHAKE_SIM 1008 trials, 520
+reads, 488 refused, 0 other outcomes, 123 in the capture window (88 setup),
+382 changed after ack, 0 watchdog FAIL``.
+
 Commit bc70439 changed only the comment of the partition's global-route
-script, so a kept build redoes that stage and those after it; the layouts
-above were not built again from that commit.
+script, and commit c15fec7 moved the placing of antenna cells, which both
+global-route scripts held as copies, into one procedure
+(``flow/tcl/antenna_cells.tcl``). ``make repair-top`` (eight
+threads) then built both levels again from global routing. It added the same
+876 and 789 cells; both final databases and the partition's four views were
+byte for byte those that sign-off judged, and ``strmcmp`` found the GDS
+files equal, which differ only in their date records. ``strmcmp`` fails on
+the partition's GDS against the copy of section 2. The signed-off GDS files
+were put back in the build, and every input hash of both sign-off reports
+matched the build afterwards.
 
 CI (``.ci/run``) passed from a clean clone of commit 5aa34cd in 13 min 37 s
 and of commit 22435cf in 13 min 54 s, each while the flow or sign-off ran

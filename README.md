@@ -44,7 +44,7 @@ of its commit, e6eb331.
 | Antenna ratio on the GDS, both levels | at most 200 on each layer, summed up the layers, a diode counted only from the metal that joins it (at most 220 stands) | 200.3 on one net of the partition (the input of a corridor buffer, from Metal4), in each of the four at the top, a miss of 200 within the check's 220; no other gate over 200 | `make antenna-check` on both repaired GDS files (5aa34cd) |
 | Scan shift, partition | every chain | 996 and 997 flops, 0 wrong bits | `make scanshift` on the repaired partition (5aa34cd) |
 | Scan shift, top | every chain | the ten chains (996 to 997 flops from the partitions, 887 and 69 of the top's own), 0 wrong bits | `make scanshift-top` on the repaired top (5aa34cd) |
-| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (1.0's registers: 123 in the window) | `make handshake-sim` on commit 5aa34cd |
+| Register handshake through a core reset | held read data never change under the capture | 0 of 1,008 trials (release 1.0's registers, `rtl/dsk_regs.sv` of e6eb331: 123 in the window) | `make handshake-sim` on commit 5aa34cd; release 1.0's registers through `scripts/handshake_sim` by hand on commit c5a8e9c (runs/2026-12-26-antenna-1.rst) |
 
 ## Releases
 
@@ -101,11 +101,12 @@ a kept take stands, and one in the pipeline model (`make model`, specification s
 message model fails with the join state ended on every take (`make model-bad`).
 
 Release 1.2's top was laid out without placement regions for its units, since a region kept
-every unnamed gate out and stretched the lookup path to 1.1 mm, and with the top flow's slopes
-held to 0.6 ns (runs/2026-12-25-release-3.rst, runs/2026-12-25-release-4.rst).
+every unnamed gate out and stretched the lookup path by 1.1 mm (run 2 of the top on commit
+3f2b85c, runs/2026-12-24-release-2.rst and runs/2026-12-25-release-3.rst), and with the top
+flow's slopes held to 0.6 ns (runs/2026-12-25-release-3.rst, runs/2026-12-25-release-4.rst).
 
 The partition places an antenna cell beside each SRAM input and beside each gate input that an
-SRAM output drives, before global routing (876 cells), as the top does at the partitions' edges,
+SRAM output drives, before global routing (876 cells in the layout of commit 5aa34cd), as the top does at the partitions' edges,
 because the router's check does not see the metal and gates inside an SRAM, and the kit's antenna
 deck counts a diode or driver that any metal joins. `make antenna-check` measures both GDS files
 with the SRAMs' and partitions' own metal and a diode or driver counted only from the metal that
@@ -116,17 +117,20 @@ Open:
 
 - No `make signoff` from a clean clone has been run on release 1.2 (`signoff/pending`). Each
   level passed its recorded run on commit 5aa34cd in a build folder that started empty, built
-  with `make repair-plane` and `make repair-top`, and the own checks read those runs. There the
-  flows of both levels took about one hour, the partition's sign-off 14 min and the top's 3 h 4 min,
-  2 h 51 min of it in the kit's DRC decks, whose latch-up part runs on one core, so a clean run of
-  both levels would take about four and a half hours (an estimate from those runs).
+  with `make repair-plane` and `make repair-top`, and the own checks read those runs. Built
+  again from global routing on commit c15fec7, both levels gave the same final databases. On
+  5aa34cd the flows of both levels took about one hour, the partition's sign-off 14 min and the
+  top's 3 h 4 min, 2 h 51 min of it in the kit's DRC decks, whose latch-up part runs on one core,
+  so a clean run of both levels would take about four and a half hours (an estimate from those
+  runs).
 - One net of the partition, the input of the corridor buffer `corridor_far_816091` driven by
   `corridor_near_816092` across the corridor, has a summed antenna ratio of 200.3 from Metal4
-  against 200, with its driver counted only from the metal that joins it (`make antenna-check`,
-  in each of the four partitions at the top). It stands within the check's 220, and it is a miss
+  against 200, with its driver counted only from the metal that joins it (`make antenna-check`
+  on the layout of commit 5aa34cd, in each of the four partitions at the top; `signoff/pending`). It stands within the check's 220, and it is a miss
   of the limit of 200.
 - The top's `--release` run was not made on commit 5aa34cd, and the lookup result path from the
-  partitions to the controller was read by hand (+1.170 ns) only on the former layout.
+  partitions to the controller was read by hand only on the former layout (+1.170 ns on the top's
+  recorded run of commit 3a1983e, runs/2026-12-25-release-5.rst).
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
