@@ -231,4 +231,5 @@ matched the build afterwards.
 
 CI (``.ci/run``) passed from a clean clone of commit 5aa34cd in 13 min 37 s
 and of commit 22435cf in 13 min 54 s, each while the flow or sign-off ran
-beside it, and of commit a3a82d0 in 13 min 8 s.
+beside it, of commit a3a82d0 in 13 min 8 s, and of commit f5c189c in 14 min
+13 s.

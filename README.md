@@ -144,7 +144,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 13 min 8 s from a clean clone of commit a3a82d0.
+- CI took 14 min 13 s from a clean clone of commit f5c189c.
 
 ## Layout
 
