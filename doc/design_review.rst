@@ -426,9 +426,9 @@ Partition, number 110, and top, number 14, argued equivalent. The mutant removes
 ``tag_valid_held``. While the core reset is held over a clock edge, the register takes the
 reset word index and reads 0, as the design's does. A reset pulse shorter than a clock period
 can leave it at 1, which loads the comparison tag once; the count is not changed, because the
-lock register beside it is reset. The aligner is unlocked after any core reset, and the two
-slices that lock it again both have correct tag parity and each load the comparison tag, so the
-count starts from the same comparison tag as in the design. The argument was not checked by a
+lock register beside it is reset. The aligner is unlocked after any core reset, and the slice
+that locks it again has correct tag parity and loads the comparison tag, so the count starts
+from the same comparison tag as in the design. The argument was not checked by a
 proof.
 
 Top, number 16, equivalent with ``scan_en`` low. The mutant holds ``scan_en`` at 0 at the input

@@ -72,13 +72,17 @@ the latest lane. With aligned lanes every lane is read at t0 and aligned word 0 
 aligner at edge 2 (section 3). With one lane early and another late the aligned word leaves
 two cycles later.
 
-The aligner starts unlocked. Each successful measurement that differs from the current
-offsets loads the new offsets and clears the count of good slices, and a failed measurement
-clears it too. The slice itself is then judged under the current offsets and counts when it is
-good. A slice is good when every lane has its marker on word 0, no lane has a marker on words 1
-to 3, and the tag parity is correct. Two consecutive good slices with unchanged offsets lock the
-aligner. The two qualifying slices are not stored, and the tag of the second one is kept as the
-last tag (section 2.4).
+The aligner starts unlocked. A slice is good when every lane has its marker on word 0, no lane
+has a marker on words 1 to 3, and the tag parity is correct. A slice measured with the current
+offsets is judged under them and counts when it is good. A failed measurement clears the count
+of good slices. A successful measurement that differs from the current offsets loads the new
+offsets and counts as the first good slice under them, because it found every lane's marker
+where the new offsets expect it. The slice it was made on is not judged, since its words were
+read across the change. Two consecutive good slices with unchanged offsets lock the aligner, so
+a plane whose offsets differ from their reset value locks on the same slice as a plane with
+aligned lanes, and its lag against the other planes stays that of its lanes (section 2.7). The
+two qualifying slices are not stored, and the tag of the second one is kept as the last tag
+(section 2.4).
 
 No measurement is made on the edge that locks the aligner. With a late lane, lane 0's marker is
 one cycle old when it is read, so that edge would otherwise measure the slice right behind the
@@ -131,9 +135,10 @@ The table is updated as follows.
   pointer advance.
 - When word 3 has been checked, the newest entry is finalized. Its error flag is set by a marker
   error anywhere in the slice, a wrong tag parity or the upstream error flag, and byte parity
-  errors leave it clear (section 2.3). If the tag parity failed, the received tag is replaced by
-  the last tag plus one, and the error flag stays set. The final tag becomes the last tag. The
-  entry being finalized is exempt from pruning in that cycle.
+  errors leave it clear (section 2.3). If the tag is in doubt, because the tag parity failed or
+  the slice has a marker error, the received tag is replaced by the last tag plus one, and the
+  error flag stays set. The final tag becomes the last tag. The entry being finalized is exempt
+  from pruning in that cycle.
 - In every cycle in which ``lkp_vld`` is high, every valid entry whose tag is older than
   ``lkp_tag`` is invalidated (pruning).
 - ``flush``, and a loss of lock, invalidate every entry, including one that would be written in
@@ -150,10 +155,12 @@ slot and error flag. ``lead`` is registered high while at least LEAD_LEVEL entri
 oldest such entry.
 
 An entry's tag is known from its write at word 2, except in the cycle in which word 3 is checked
-when the tag parity fails. The received tag is then in doubt, so the entry stays out of the
-lookup and the head until the finalization replaces its tag on the next edge. A tag in doubt
-therefore never hits and never reaches the controller's decisions (rules 2b and 3c of section
-2.6), and the cell is found with its final tag one edge later (section 3).
+when the tag is in doubt. The entry then stays out of the lookup and the head until the
+finalization replaces its tag on the next edge. A tag in doubt therefore never hits and never
+reaches the controller's decisions (rules 2b and 3c of section 2.6), and the cell is found with
+its final tag one edge later (section 3). A lane that slips by one cycle while the aligner is
+locked is read a word early or late, and about half of such slips keep the tag parity, so the
+marker error is what marks the tag as wrong.
 
 Pruning keeps the occupancy true to the skew after an acquisition, so that descriptors left
 from before it cannot raise ``lead`` early. It also empties the table of an excluded plane as
@@ -334,7 +341,8 @@ the interface specification.
 
 Each partition flags a plane whose source repeats its previous frame tag. The check keeps a
 comparison tag, which every slice with correct tag parity loads with its received tag, whether
-the aligner is locked or not. For such a slice the received tag is also the descriptor's. A
+the aligner is locked or not. Such a slice without a marker error keeps its received tag as the
+descriptor's. A
 slice judged while the aligner is locked is a repeat when its tag parity is correct and its tag
 equals the comparison tag left by the slices before it. The count of repeats changes as listed
 below.
@@ -354,8 +362,8 @@ core reset                                     cleared
 
 Byte parity errors, marker errors and the upstream error flag do not change the count. A slice
 whose tag parity fails is passed over rather than taken as a new tag, so that a damaged tag
-channel cannot hide a source whose tag has stopped. Its descriptor tag, the last tag plus one
-(section 2.4), is therefore not used here. The two slices that lock the aligner load the
+channel cannot hide a source whose tag has stopped. The check compares received tags, so a
+descriptor tag replaced by the last tag plus one (section 2.4) is never used here. The two slices that lock the aligner load the
 comparison tag, so the first slice judged after the lock can already be a repeat. A flush, from
 a resync or a rejoin, leaves the count alone, because the count describes the source and not the
 table. The comparison tag has no reset.
@@ -408,8 +416,8 @@ about 1 ns over their longest run. Every plane has the same number of stages, so
 reads all four in lockstep.
 
 The write of word 3 is sampled by the SRAM at edge 7 and its read at edge 13, so a read never
-meets a write of the same address. After a tag-parity failure the finalized tag is found one
-edge later than a normal hit. That release then falls one edge late, and at full rate the
+meets a write of the same address. After a tag in doubt (a tag parity failure or a marker
+error) the finalized tag is found one edge later than a normal hit. That release then falls one edge late, and at full rate the
 following releases stay one edge late until an idle slice, which leaves the worst case at 16.
 
 4 Memories
@@ -693,8 +701,8 @@ does. They are listed below.
      - Scaled sizes
    * - ``dsk_messages``
      - four planes and the controller, in slice steps: arrival, lookup, hit, release, flush,
-       exclusion, rejoin, LIVE writes of one or two planes, resync, stop, lost tag, parity
-       replacement, loss of lock, the join flag and the currency of the expected tag
+       exclusion, rejoin, LIVE writes of one or two planes, resync, stop, lost tag, replacement
+       of a tag in doubt, loss of lock, the join flag and the currency of the expected tag
      - ENTRIES 5, LEAD_LEVEL 3, WINDOW 2, lags up to 6, tags modulo 32, two faults a run and
        one more resync while a take that kept the expected tag stands
    * - ``dsk_pipeline``
@@ -778,9 +786,9 @@ slice but never data.
 
 The message model leaves out cycle timing, the lane aligner and its lock sequence (a loss of
 lock is a flush), the merge and the cell data, the registers and APB, and byte parity errors.
-Marker errors enter only through the error flag. Its tags wrap at 32, so the order check lapses
-after fourteen steps without a release, and progress is required only with at most one fault. With two
-faults the controller can be left with only stopped planes live, and it then waits for software.
+A marker error enters as a tag in doubt, like a tag parity failure. The model's tags wrap at 32,
+so the order check lapses after fourteen steps without a release, and progress is required only
+with at most one fault. With two faults the controller can be left with only stopped planes live, and it then waits for software.
 The pipeline model leaves out resync, loss of lock, lane skew within a plane, faults and reads of
 the other planes (one abstract peer stands for one or three of them), and the merge. Register
 writes reach only the modelled plane. Delays beyond the window are run only with a source that

@@ -31,10 +31,10 @@
 --
 -- Left out: cycle timing inside a step, the lane aligner and lock sequence
 -- (a loss of lock is a flush, relock slices are lost tags), the merge and
--- cell data, registers, alarms, counters and APB, and byte parity and marker
--- errors other than as the error flag. Reads end within their step.
+-- cell data, registers, alarms, counters and APB, and byte parity errors.
+-- A marker error enters as a tag in doubt. Reads end within their step.
 --
--- Faults are counted against FAULT_LIMIT: a tag parity error, a lost slice,
+-- Faults are counted against FAULT_LIMIT: a tag in doubt, a lost slice,
 -- a link stop or restart, a loss of lock, a resync request, a LIVE write, and
 -- a start skew that can exceed the window. Progress is required after the
 -- `calm traffic` point only while at most one fault has occurred. A take that
@@ -563,8 +563,9 @@ ruleset p: plane_t do
     write_slice(p, t, t, false);
   end;
 
-  -- Tag parity failure: the descriptor takes last_tag + 1
-  rule "slice tag parity error"
+  -- Tag in doubt, from a tag parity failure or a marker error: the
+  -- descriptor takes last_tag + 1
+  rule "slice tag in doubt"
     may_fault() & !plane[p].stopped & !plane[p].arrived & plane[p].lag >= 1
   ==>
   var t: tag_t;

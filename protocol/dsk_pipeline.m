@@ -31,8 +31,9 @@
 -- latency), faults and reads of the peer, and the merge. Register writes
 -- (LIVE 0 and 1) reach this plane only.
 --
--- Faults are counted against FAULT_LIMIT: a lost slice, a tag error, a data
--- error and a LIVE write.
+-- Faults are counted against FAULT_LIMIT: a lost slice, a tag in doubt (a
+-- tag parity failure or a marker error, received as the expected tag, the
+-- next one or another), a data error and a LIVE write.
 
 -- =============================================================================
 -- Constants
@@ -649,7 +650,7 @@ begin
   -- Partition: result, head and lead registers (table before this edge)
   -- ---------------------------------------------------------------------------
 
-  -- An entry whose tag parity failed holds the received tag until this edge
+  -- An entry whose tag is in doubt holds the received tag until this edge
   -- finalizes it, so it takes no part in the lookup or the head before then.
 
   m := ENTRIES;

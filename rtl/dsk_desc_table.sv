@@ -18,7 +18,7 @@ module dsk_desc_table
   input  logic              lock_lost,
   input  logic [TAG_W-1:0]  desc_tag,
   input  logic              desc_err,
-  input  logic              tag_error,
+  input  logic              tag_doubt,
   input  logic [SLOT_W-1:0] write_slot,
   input  logic              free_entries,
   output logic              lkp_hit,
@@ -150,13 +150,13 @@ module dsk_desc_table
   end
 
   // An entry still holds its received tag in the cycle that checks word 3. A
-  // tag that fails its parity is hidden from the lookup and the head until it
-  // is replaced on the next edge, so that a tag in doubt never hits or steers
-  // the controller.
+  // tag in doubt, from a tag parity failure or a marker error, is hidden from
+  // the lookup and the head until it is replaced on the next edge, so that it
+  // never hits or steers the controller.
   logic [ENTRIES-1:0] hidden;
   logic [ENTRIES-1:0] known;
 
-  assign hidden = {ENTRIES{finalize & tag_error}} & newest;
+  assign hidden = {ENTRIES{finalize & tag_doubt}} & newest;
   assign known  = valid & ~hidden;
 
   // Tag lookup, oldest match first

@@ -216,25 +216,41 @@ module dsk_lane_aligner
   // Lock after two good slices, loss after two with a marker error
   logic judge;
   logic slice_good;
+  logic unjudged;
   logic good_seen;
   logic error_seen;
 
   assign judge      = framed & (word_index == 2'd3);
   assign slice_good = ~slice_marker_error & ~slice_tag_error;
-  assign lock_now   = judge & ~locked & slice_good & good_seen;
+  assign lock_now   = judge & ~locked & ~unjudged & slice_good & good_seen;
   assign lock_lost  = judge & locked & slice_marker_error & error_seen;
+
+  // A load counts as the first good slice under the new offsets. The slice it
+  // measured was read across the change and is not judged, so that a plane
+  // with skewed lanes locks on the same slice as one with aligned lanes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unjudged <= 1'b0;
+    end else if (offsets_load) begin
+      unjudged <= 1'b1;
+    end else if (judge || (~locked & aligned_marker[0])) begin
+      unjudged <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked     <= 1'b0;
       good_seen  <= 1'b0;
       error_seen <= 1'b0;
+    end else if (offsets_load) begin
+      good_seen <= 1'b1;
     end else if (count_clear) begin
       good_seen <= 1'b0;
-    end else if (judge && !locked) begin
+    end else if (judge && !locked && !unjudged) begin
       locked    <= slice_good & good_seen;
       good_seen <= slice_good & ~good_seen;
-    end else if (judge) begin
+    end else if (judge && locked) begin
       locked     <= ~lock_lost;
       error_seen <= slice_marker_error & ~error_seen;
     end

@@ -16,6 +16,8 @@ module dsk_parity_check
   output logic [2*LANES-1:0]           byte_error,
   output logic                         slice_marker_error,
   output logic                         slice_tag_error,
+  output logic                         tag_doubt,
+  output logic [TAG_W-1:0]             received_tag,
   output logic [TAG_W-1:0]             desc_tag,
   output logic                         desc_err,
   output logic                         alarm
@@ -71,7 +73,12 @@ module dsk_parity_check
   assign upstream_error     = tag_bits[1];
   assign slice_marker_error = marker_so_far | marker_bad;
   assign slice_error        = error_so_far | word_error | slice_tag_error | upstream_error;
-  assign final_tag          = slice_tag_error ? last_tag + 1'b1 : tag_shift;
+  assign received_tag       = tag_shift;
+
+  // A marker error puts the framing and so the tag in doubt, as a tag parity
+  // failure does. Either tag is replaced by the last tag plus one.
+  assign tag_doubt = slice_tag_error | slice_marker_error;
+  assign final_tag = tag_doubt ? last_tag + 1'b1 : tag_shift;
 
   // Descriptor fields, written at word 2 and final at word 3. Byte errors stay
   // out of the error flag, because each word's own status marks it at the read.

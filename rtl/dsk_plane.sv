@@ -59,6 +59,8 @@ module dsk_plane
 
   // Slice parity checker
   logic [2*LANES-1:0] byte_error;
+  logic               tag_doubt;
+  logic [TAG_W-1:0]   received_tag;
   logic [TAG_W-1:0]   desc_tag;
   logic               desc_err;
   logic               tag_repeat;
@@ -74,6 +76,8 @@ module dsk_plane
     .byte_error         (byte_error),
     .slice_marker_error (slice_marker_error),
     .slice_tag_error    (slice_tag_error),
+    .tag_doubt          (tag_doubt),
+    .received_tag       (received_tag),
     .desc_tag           (desc_tag),
     .desc_err           (desc_err),
     .alarm              (alarm)
@@ -86,7 +90,7 @@ module dsk_plane
     .word_index      (word_index),
     .locked          (locked),
     .lock_lost       (lock_lost),
-    .desc_tag        (desc_tag),
+    .received_tag    (received_tag),
     .slice_tag_error (slice_tag_error),
     .tag_repeat      (tag_repeat)
   );
@@ -132,7 +136,7 @@ module dsk_plane
     .lock_lost    (lock_lost),
     .desc_tag     (desc_tag),
     .desc_err     (desc_err),
-    .tag_error    (slice_tag_error),
+    .tag_doubt    (tag_doubt),
     .write_slot   (write_slot),
     .free_entries (free_entries),
     .lkp_hit      (lkp_hit),

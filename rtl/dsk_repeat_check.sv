@@ -11,7 +11,7 @@ module dsk_repeat_check
   input  logic [1:0]       word_index,
   input  logic             locked,
   input  logic             lock_lost,
-  input  logic [TAG_W-1:0] desc_tag,
+  input  logic [TAG_W-1:0] received_tag,
   input  logic             slice_tag_error,
   output logic             tag_repeat
 );
@@ -32,7 +32,7 @@ module dsk_repeat_check
   assign tag_valid = (word_index == 2'd3) & ~slice_tag_error;
 
   always_ff @(posedge clk) begin
-    tag_held <= desc_tag;
+    tag_held <= received_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
