@@ -151,6 +151,7 @@ module dsk_tb;
   int             lane_off [PLANES][LANES];
   longint         skew_cycle     = -1;
   int             skew_plane     = 0;
+  int             skew_lane      = 1;
   int             skew_offset    = 1;
   int             gen_word [PLANES]        = '{default: -1};
   longint         gen_seq [PLANES]         = '{default: 0};
@@ -385,7 +386,7 @@ module dsk_tb;
 
   function automatic void drive_cycle();
     if (cyc == skew_cycle)
-      lane_off[skew_plane][1] = skew_offset;
+      lane_off[skew_plane][skew_lane] = skew_offset;
     for (int p = 0; p < PLANES; p++) begin
       hist[p][0] = hist[p][1];
       hist[p][1] = hist[p][2];
@@ -687,6 +688,26 @@ module dsk_tb;
     end
   endfunction
 
+  // Idle words on one plane ahead of a queued slice, so that plane falls behind the others
+  function automatic void delay_plane(int plane, longint seq, int cycles);
+    item_t item;
+    int    place;
+    place = -1;
+    foreach (plane_queue[plane][i])
+      if (place < 0 && plane_queue[plane][i].kind == ITEM_SLICE && plane_queue[plane][i].seq == seq)
+        place = i;
+    if (place < 0) begin
+      fail($sformatf("slice of tag %03h is no longer queued on plane %0d", tag_of(seq), plane));
+      return;
+    end
+    item.kind = ITEM_IDLE;
+    item.seq = 0;
+    item.cycles = cycles;
+    item.mark_at = -1;
+    item.mark_lane = 0;
+    plane_queue[plane].insert(place, item);
+  endfunction
+
   // A silent plane sends idle words in place of its slices from the next cell on
   function automatic void silence(int plane);
     mute_from[plane] = model.next_seq;
@@ -958,6 +979,53 @@ module dsk_tb;
     check_registers(8'h0E);
     if (model.errors_out != 0 || model.skipped != 0)
       fail("the window run failed or skipped cells");
+  endtask
+
+  // After a core reset one plane lags the others from its first slice on, with one lane
+  // early or late. Lag counts between the latest lanes, so every lag up to WINDOW slice
+  // times (224 cycles) keeps the plane live. The last case, aligned and one slice beyond
+  // the window, must exclude it.
+  task automatic test_reset_lag();
+    int plane_list [5]  = '{0, 1, 2, 3, 0};
+    int lane_list [5]   = '{2, 1, 3, 2, 0};
+    int offset_list [5] = '{1, -1, 1, -1, 0};
+    int lag_list [5]    = '{222, 221, 224, 224, 228};
+    for (int index = 0; index < 5; index++) begin
+      int         plane;
+      int         lane;
+      int         offset;
+      int         lag;
+      bit         beyond;
+      logic [7:0] live;
+      string      text;
+      plane = plane_list[index];
+      lane = lane_list[index];
+      offset = offset_list[index];
+      lag = lag_list[index];
+      beyond = (lag > 4 * WINDOW);
+      live = beyond ? 8'h0F & ~(8'h01 << plane) : 8'h0F;
+      text = $sformatf("plane %0d %0d cycles behind with lane %0d offset %0d", plane, lag, lane, offset);
+      restart_core(plane, (lane == 1) ? offset : 0, (lane == 2) ? offset : 0, (lane == 3) ? offset : 0);
+      latency_expect(0, -1, -1);
+
+      // Start the source once the partitions are out of reset, so that the leading planes lose
+      // no slice and the lag holds from the first one
+      clk_cycles(8);
+
+      // A late lane is the plane's latest, an early one is not
+      push_idle(plane, (offset > 0) ? lag - 1 : lag);
+      if (beyond) begin
+        model.set_mode(plane, 0, MODE_EXCLUDED);
+        model.note_exclusion(plane);
+      end
+      traffic_on = 1'b1;
+      wait_cells(24, 4 * ENTRIES + 400);
+      reg_expect(REG_LIVE, 32'(live), {"LIVE with ", text});
+      reg_expect(REG_EXCLUDE, beyond ? 32'h1 : 32'h0, {"EXCLUDE_COUNT with ", text});
+      reg_expect(REG_ALARM, beyond ? 32'h100 << plane : 32'h0, {"ALARM exclusion bits with ", text}, 32'h0F00);
+      quiesce();
+      check_registers(live);
+    end
   endtask
 
   // One plane early beyond the window
@@ -2131,6 +2199,7 @@ module dsk_tb;
     if (plane >= 0)
       set_offsets(plane, l1, l2, l3);
     skew_cycle = -1;
+    skew_lane = 1;
     if (monitor_on) begin
       clk_cycles(6);
       core_reset_release();
@@ -2149,6 +2218,40 @@ module dsk_tb;
         return;
       end
   endfunction
+
+  // A lane one cycle late reads tag bits l, 4+l and 8+l one word early, so bit l takes the
+  // tag channel of the word before the slice, which is 0. With bit 8+l clear the tag parity
+  // still holds and lane 1 reads no upstream error, and with bit 4+l set the tag read is at
+  // least 480 newer than the one sent. For lane 1, or the soonest of lanes 1 to 3, the
+  // source can run up to 512 slices before a tag that suits.
+  function automatic longint slip_seq(longint from, int lane);
+    longint seq;
+    tag_t   tag;
+    seq = from;
+    tag = tag_of(seq);
+    while (tag[8 + lane] || !tag[4 + lane]) begin
+      seq++;
+      tag = tag_of(seq);
+    end
+    return seq;
+  endfunction
+
+  function automatic tag_t slipped_tag(tag_t tag, int lane);
+    tag_t read;
+    read = tag;
+    read[lane] = 1'b0;
+    read[4 + lane] = tag[lane];
+    read[8 + lane] = tag[4 + lane];
+    return read;
+  endfunction
+
+  // First cell of a slice at or after seq, due by the deadline
+  task automatic cell_by(longint seq, longint deadline, string what);
+    while (!(model.have_last && model.last_seq >= seq) && cyc < deadline)
+      @(posedge clk);
+    if (!(model.have_last && model.last_seq >= seq))
+      fail($sformatf("%s: no cell for %0d cycles after cell tag %03h", what, cyc - last_sop_cycle, model.last_tag));
+  endtask
 
   // Only the given plane live, the others excluded by a register write
   task automatic live_alone(int plane);
@@ -2342,6 +2445,125 @@ module dsk_tb;
       quiesce();
       check_registers(8'h1 << plane);
     end
+  endtask
+
+  // A lane slips one cycle late, first on plane 3 during a pause of 25 slice times with a
+  // resync in it, then on the only live plane at full rate. The two slices after the slip
+  // have marker errors and tags that read newer than the ones sent, with the tag parity
+  // intact. Those tags are in doubt, so neither may reach a lookup or a head.
+  //
+  // The plane loses the lock on those two slices, may judge the third under its old offsets,
+  // may fail the fourth, which loads the new ones, and locks on the fifth and sixth. Its first
+  // slice stored after the slip is at most first + 6, so no head is newer and at most seven
+  // cells are skipped after first - 1.
+  task automatic test_marker_slip();
+    int          plane;
+    int          lane;
+    longint      first;
+    longint      back;
+    int          due;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_now;
+    logic [31:0] live;
+
+    // Plane 3 pauses ahead of the slice first
+    restart_core();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(12);
+    reg_read(REG_SKIPPED, skipped_before);
+    first = slip_seq(model.next_seq + 2, 1);
+    wait_generated(first);
+    delay_plane(3, first, 4 * 25);
+    while (sent_seq[3] < first - 1)
+      @(posedge clk);
+    back = sent_cycle[3] + 4 + 4 * 25;
+    $display("plane 3 comes back at tag %03h with lane 1 late, read as tag %03h", tag_of(first),
+             slipped_tag(tag_of(first), 1));
+
+    // Lane 1 late from the middle of the pause
+    skew_plane = 3;
+    skew_lane = 1;
+    skew_offset = 1;
+    skew_cycle = back - 50;
+    model.set_mode(3, first, MODE_UNSURE);
+    model.alarm_expect[3] = 1'b1;
+    latency_expect(first, -1, -1);
+
+    // Resync early in the pause, after the release of first - 1
+    while (cyc < back - 4 * 25 + 2)
+      @(posedge clk);
+    reg_write(REG_CTRL, 32'h1);
+
+    // A slice that plane 3 loses after the acquisition holds releases until planes 0 to 2
+    // reach the lead level, at most LEAD_LEVEL - 1 slices past an expected tag of first + 7
+    // or older. They received first when the pause began, so the next cell has left within
+    // that many slice times, the worst latency of 16 and its four words.
+    due = 4 * (7 + LEAD_LEVEL - 1) + 16 + 4;
+    cell_by(first, back - 4 * 25 + due, "resync with lane 1 of plane 3 slipped");
+    reg_read(REG_SKIPPED, skipped_now);
+    if (skipped_now - skipped_before > 7)
+      fail($sformatf("SKIP_COUNT rose by %0d over the resync with lane 1 of plane 3 slipped, expected at most 7",
+                     skipped_now - skipped_before));
+    wait_cells(32, 4 * 32 + 8);
+
+    // Plane 3 may have been excluded there, and its slices rebuilt since
+    reg_read(REG_LIVE, live);
+    if (live[2:0] !== 3'b111)
+      fail($sformatf("LIVE reads %08h after the resync with lane 1 of plane 3 slipped, planes 0 to 2 must stay live",
+                     live));
+    if (!live[3])
+      model.note_exclusion(3);
+    quiesce();
+    check_registers(live[7:0]);
+
+    // Plane 0 alone, one lane slips at full rate
+    plane = 0;
+    restart_core();
+    latency_expect(0, 13, 13);
+    traffic_on = 1'b1;
+    wait_cells(8);
+    latency_expect(model.last_seq + 1, -1, -1);
+    live_alone(plane);
+    latency_expect(model.next_seq, 13, 13);
+    wait_cells(8);
+    reg_read(REG_SKIPPED, skipped_before);
+
+    // The lane whose slip can come soonest, lane 3 on a tie
+    lane = 3;
+    first = slip_seq(model.next_seq + 2, 3);
+    for (int l = 2; l > 0; l--)
+      if (slip_seq(model.next_seq + 2, l) < first) begin
+        lane = l;
+        first = slip_seq(model.next_seq + 2, l);
+      end
+    while (sent_seq[plane] < first - 1)
+      @(posedge clk);
+    back = sent_cycle[plane] + 4;
+    skew_plane = plane;
+    skew_lane = lane;
+    skew_offset = 1;
+    skew_cycle = back;
+    $display("plane %0d alone sends tag %03h as lane %0d slips late, read as tag %03h", plane, tag_of(first), lane,
+             slipped_tag(tag_of(first), lane));
+    model.set_mode(plane, first, MODE_UNSURE);
+    model.set_mode(plane, first + 8, MODE_LIVE);
+    model.alarm_expect[plane] = 1'b1;
+    latency_expect(first, -1, -1);
+
+    // The two slices with marker errors may leave under tags replaced by the last tag plus
+    // one, so the time counts to the cell after them. The cell of first + 7 arrives 28 cycles
+    // after the slip and has left within the worst latency of 16 and its four words.
+    due = 4 * 7 + 16 + 4;
+    cell_by(first + 2, back + due, $sformatf("lane %0d of the only live plane slipped", lane));
+    reg_read(REG_SKIPPED, skipped_now);
+    if (skipped_now - skipped_before > 7)
+      fail($sformatf("SKIP_COUNT rose by %0d after lane %0d of the only live plane slipped, expected at most 7",
+                     skipped_now - skipped_before, lane));
+    wait_cells(32, 4 * 32 + 8);
+    quiesce();
+    check_registers(8'h1 << plane);
+    skew_lane = 1;
   endtask
 
   // Single marker errors, and a plane losing lock, also between a hit and its read
@@ -2844,7 +3066,10 @@ module dsk_tb;
     case (test_name)
       "workload":    test_workload();
       "lanes":       test_lanes();
-      "window":      test_window();
+      "window":      begin
+        test_window();
+        test_reset_lag();
+      end
       "early":       test_early();
       "rejoin":      test_rejoin();
       "faults":      test_faults();
@@ -2865,6 +3090,7 @@ module dsk_tb;
         test_parity_acquire();
         test_rejoin_alone();
         test_resync_kept();
+        test_marker_slip();
       end
       "lock_loss":   begin
         test_lock_loss();
@@ -2873,13 +3099,15 @@ module dsk_tb;
         test_relock_slip();
       end
 
-      // Single cases of the two runs above, for debugging
+      // Single cases of the acquire, lock_loss and window runs, for debugging
       "parity_alone":   test_parity_alone();
       "parity_acquire": test_parity_acquire();
       "rejoin_alone":   test_rejoin_alone();
       "resync_kept":    test_resync_kept();
       "relock_late":    test_relock_late();
       "relock_slip":    test_relock_slip();
+      "marker_slip":    test_marker_slip();
+      "reset_lag":      test_reset_lag();
 
       // The errors run also takes the word status cases, because sign-off allows twelve
       // runs and the list is full
