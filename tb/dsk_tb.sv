@@ -2116,9 +2116,11 @@ module dsk_tb;
 
     // Lock counting on the plane under test, which locks last, so the first cell follows
     // the first slice it stores. The slices before the first one seen in full fail their
-    // measurement. The first one is good and the second restarts the count. Its new lane
-    // offset is measured after its word 0 has left, so that slice also has a marker error,
-    // but a stray marker just before word 0 fails the measurement of a good slice.
+    // measurement. The first one is good and the second restarts the count. A marker error
+    // leaves the count at zero. A new lane offset loaded by the second slice's measurement
+    // counts as the first good slice under it, and that slice is not judged, so the lock
+    // comes one slice sooner than after a marker error. A stray marker just before word 0
+    // fails the measurement of a good slice.
     // Every judgement here comes before the next measurement, so the lock slice is exact.
     traffic_on = 1'b1;
     for (int round = 0; round < 5 * PLANES; round++) begin
@@ -2159,12 +2161,14 @@ module dsk_tb;
           skew_plane = plane;
           skew_offset = 1;
           skew_cycle = at + 4;
+          expected = first + 4;
         end
         3: begin
           idle_before(first + 1, 1);
           skew_plane = plane;
           skew_offset = -1;
           skew_cycle = at + 4;
+          expected = first + 4;
         end
 
         // Stray lane 2 marker on the idle word before a good slice
@@ -2578,7 +2582,9 @@ module dsk_tb;
     wait_cells(10);
 
     // One marker error alone keeps the lock, on every plane after 0 to 3 idle words. Only
-    // that slice fails, and a failed parity slice alone is not rebuilt.
+    // that slice fails, and a failed parity slice alone is not rebuilt. Its tag is in doubt,
+    // so its cell is released one edge late, and at full rate so is every cell after it up to
+    // the idle words before the next failed slice.
     for (int gap = 0; gap < 4; gap++)
       for (int plane = 0; plane < PLANES; plane++) begin
         longint      bad;
@@ -2587,6 +2593,7 @@ module dsk_tb;
         if (gap > 0)
           idle_all(gap);
         bad = model.next_seq;
+        latency_expect(bad, 14, 14);
         case ((gap + plane) % 4)
           0: flip(plane, bad, 0, 1 + plane % 3, 19);
           1: flip(plane, bad, 1, plane, 19);
@@ -2607,8 +2614,11 @@ module dsk_tb;
     reg_write(REG_ALARM, 32'h3FFF);
 
     // Two marker errors in a row on the parity plane lose its lock and flush its table. The
-    // next release waits until the other planes reach the lead level, WINDOW slices on,
-    // where the parity plane is excluded, and the backlog then leaves one edge later.
+    // first one's cell leaves one edge late. The second one's entry is hidden in the cycle
+    // of the flush, so its cell is never found on the parity plane and waits until the other
+    // planes reach the lead level, WINDOW slices on, where the parity plane is excluded. The
+    // backlog then leaves one edge later.
+    latency_expect(model.next_seq, 13, 13);
     traffic_on = 1'b1;
     wait_cells(4);
     idle_all(1);
@@ -2619,9 +2629,10 @@ module dsk_tb;
       rebuilt_model = model.rebuilt_max;
       flip(3, bad, 0, 2, 19);
       flip(3, bad + 1, 2, 1, 19);
-      model.set_mode(3, bad + 2, MODE_EXCLUDED);
+      model.set_mode(3, bad + 1, MODE_EXCLUDED);
       model.note_exclusion(3);
-      latency_expect(bad + 2, 13 + 4 * WINDOW + 1, 13 + 4 * WINDOW + 1);
+      latency_expect(bad, 14, 14);
+      latency_expect(bad + 1, 13 + 4 * WINDOW + 1, 13 + 4 * WINDOW + 1);
       wait_output(bad + 8, 4 * ENTRIES + 200);
       quiesce();
       check_registers(8'h07);
@@ -2809,8 +2820,9 @@ module dsk_tb;
   endtask
 
   // Plane 2 alone live with lane 1 late. Lane 1 slips to aligned over an idle word, so lane 0
-  // leaves its delay register when the new offsets load. The lock must come on the first two
-  // good slices after the load, and the first slice stored after it must be found.
+  // leaves its delay register when the new offsets load. The load counts as the first good
+  // slice, the lock must come on the next good one, and the first slice stored after it must
+  // be found.
   task automatic test_relock_slip();
     int     plane;
     longint first;
@@ -2823,9 +2835,9 @@ module dsk_tb;
     live_alone(plane);
     wait_cells(8);
 
-    // Slices 1 and 2 after the slip lose the lock, 4 loads the offsets, 5 and 6 lock, and
-    // 7 is the first stored. Rule 3c may acquire past it at once, so the first cell after
-    // the loss is 7 or 8.
+    // Slices 1 and 2 after the slip lose the lock, 4 loads the offsets, 5 locks, and 6 is
+    // the first stored. Rule 3c acquires past it at once, so the first cell after the loss
+    // is 7.
     first = model.next_seq;
     wait_generated(first + 1);
     idle_before(first + 1, 1);
@@ -2836,7 +2848,7 @@ module dsk_tb;
     skew_offset = 0;
     skew_cycle = sent_cycle[plane] + 5;
     model.set_mode(plane, first + 1, MODE_UNSURE);
-    model.set_mode(plane, first + 7, MODE_LIVE);
+    model.set_mode(plane, first + 6, MODE_LIVE);
     model.alarm_expect[plane] = 1'b1;
     record_seq.delete();
     record_latency.delete();
@@ -2847,9 +2859,9 @@ module dsk_tb;
     foreach (record_seq[i])
       if (first_after < 0 && record_seq[i] > first + 2)
         first_after = record_seq[i];
-    if (first_after != first + 7 && first_after != first + 8)
-      fail($sformatf("first cell after the relock of plane %0d alone is tag %03h, expected %03h or %03h",
-                     plane, tag_of(first_after), tag_of(first + 7), tag_of(first + 8)));
+    if (first_after != first + 7)
+      fail($sformatf("first cell after the relock of plane %0d alone is tag %03h, expected %03h",
+                     plane, tag_of(first_after), tag_of(first + 7)));
     quiesce();
     check_registers(8'h1 << plane);
   endtask
