@@ -1,18 +1,18 @@
 name,figure,value
 dsk_plane,bench_cycles_per_cell,4
 dsk_plane,bench_latency_cycles,13
-dsk_plane,cell_area_um2,261272
+dsk_plane,cell_area_um2,262609
 dsk_plane,core_area_um2,836054
 dsk_plane,die_area_um2,848167
 dsk_plane,excepted_endpoints,0
 dsk_plane,exceptions,2
-dsk_plane,hold_slack_ns,0.058149
+dsk_plane,hold_slack_ns,0.05205
 dsk_plane,period_ns,7.233
-dsk_plane,power_mw,38.2851
-dsk_plane,setup_slack_ns,0.007136
-dsk_plane,synth_cells,10321
-dsk_plane,timed_endpoints,10897
-dsk_plane,wire_length_um,1.11613e+06
+dsk_plane,power_mw,37.9455
+dsk_plane,setup_slack_ns,0.010001
+dsk_plane,synth_cells,10284
+dsk_plane,timed_endpoints,10864
+dsk_plane,wire_length_um,1.11654e+06
 dsk_plane_eco,bench_cycles_per_cell,4
 dsk_plane_eco,bench_latency_cycles,13
 dsk_plane_eco,cell_area_um2,260437
