@@ -513,7 +513,7 @@ and the last column names the run or file that shows it.
        margin. The 0.21 ns that the whole path had to spare lay on the top's side.
      - The split is derived again from the measured paths of both levels, and the lookup
        result has 5.85 ns of output delay from release 1.1 on (release 1.2's partition meets
-       it by 0.434 ns on commit 5aa34cd).
+       it by 0.430 ns on commit 8061516).
      - specification section 9.1
    * - V3
      - ``make eco-top`` redid the ECO top's edit once with no committed input changed, because

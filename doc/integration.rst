@@ -351,23 +351,19 @@ Command                                     Does
 ==========================================  ====================================================
 
 ``make signoff`` runs every check even when one fails, and fails at the end if any did. The
-top's sign-off reads the partition's, so the two run in turn. On commit 5aa34cd the partition's
-took 14 minutes and the top's 3 h 4 min, most of it in the latch-up part of the kit's extra DRC
+top's sign-off reads the partition's, so the two run in turn. On commit 8061516 the partition's
+took 10 minutes and the top's 2 h 47 min, most of it in the latch-up part of the kit's extra DRC
 deck, which runs on one core.
 
 12 Open Items
 =============
 
-Release 1.2, laid out again with antenna cells at the partition's SRAM pins on commit 5aa34cd,
-passed the recorded sign-off runs of both levels on that commit, and ``make handoff`` builds its
-set from them (HANDOFF PASS, 25 files, on those runs). No ``make signoff`` from a clean clone has been
-run on it yet (README, Status), so release 1.0, built from commit e6eb331, remains the release
-that such a run signed off. The figures of the block (slack, IR drop, utilization) are those of
-the runs that the README names, and no final slack is given here.
+Release 1.2, laid out again on commit 8061516, passed the recorded sign-off runs of both levels
+on that commit, and ``make handoff`` builds its set from them (HANDOFF PASS, 25 files, on those
+runs). No ``make signoff`` from a clean clone has been run on it yet (README, Status), so release
+1.0, built from commit e6eb331, remains the release that such a run signed off. The figures of
+the block (slack, IR drop, utilization) are those of the runs that the README names, and no final
+slack is given here.
 
-One net inside the partition, the input of a corridor buffer, has a summed antenna ratio of 200.3
-against 200 when its driver counts only from the metal that joins it (``make antenna-check``,
-README, Status).
-
-The partition now meets the lookup result's output budget (section 4.2) by 0.434 ns, and the
+The partition now meets the lookup result's output budget (section 4.2) by 0.430 ns, and the
 tight side of that interface is the top's.

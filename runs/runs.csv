@@ -145,3 +145,10 @@ signoff,dsk_plane,2026-12-26-antenna-1 recorded make signoff-plane (SIGNOFF PASS
 route,dsk_top,2026-12-26-antenna-1 (extracted; before repair),5aa34cd,0.267,,0.016,,0,
 repair,dsk_top,2026-12-26-antenna-1 (round 1; clock slew stage),5aa34cd,0.267,,0.056,,,
 signoff,dsk_top,2026-12-26-antenna-1 recorded make signoff-top (SIGNOFF PASS),5aa34cd,0.268,0.000,0.056,0,0,132433
+grt,dsk_plane,2026-12-26-doubt-1 (876 antenna cells at the SRAM pins),8061516,-0.012,,,,,
+route,dsk_plane,2026-12-26-doubt-1 (extracted; before repair),8061516,0.010,,0.045,,0,
+repair,dsk_plane,2026-12-26-doubt-1 (round 1),8061516,0.010,,0.052,,0,
+signoff,dsk_plane,2026-12-26-doubt-1 recorded make signoff-plane (SIGNOFF PASS),8061516,0.010,0.000,0.052,0,0,262609
+route,dsk_top,2026-12-26-doubt-1 (extracted; before repair),8061516,0.529,,0.050,,0,
+repair,dsk_top,2026-12-26-doubt-1 (round 1; clock slew stage),8061516,0.529,,0.075,,,
+signoff,dsk_top,2026-12-26-doubt-1 recorded make signoff-top (SIGNOFF PASS),8061516,0.528,0.000,0.075,0,0,131508

@@ -45,20 +45,20 @@ dsk_plane_spare,timed_endpoints,11041
 dsk_plane_spare,wire_length_um,1.20103e+06
 dsk_top,bench_cycles_per_cell,4
 dsk_top,bench_latency_cycles,13
-dsk_top,cell_area_um2,132433
+dsk_top,cell_area_um2,131508
 dsk_top,core_area_um2,4.84854e+06
 dsk_top,die_area_um2,4.84854e+06
 dsk_top,die_aspect,2.30126
 dsk_top,excepted_endpoints,1670
 dsk_top,exceptions,15
-dsk_top,hold_slack_ns,0.05585
+dsk_top,hold_slack_ns,0.075155
 dsk_top,max_delays_ns,7.233
 dsk_top,period_ns,7.233
-dsk_top,power_mw,171.83
-dsk_top,setup_slack_ns,0.268129
+dsk_top,power_mw,170.186
+dsk_top,setup_slack_ns,0.527953
 dsk_top,synth_cells,4428
 dsk_top,timed_endpoints,7204
-dsk_top,wire_length_um,776355
+dsk_top,wire_length_um,766906
 dsk_top_eco,bench_cycles_per_cell,4
 dsk_top_eco,bench_latency_cycles,13
 dsk_top_eco,cell_area_um2,126475
