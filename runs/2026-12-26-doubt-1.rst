@@ -180,6 +180,11 @@ stage buffers only pins over 140 ps, and this one was 139.3 ps there too.
 Two mutants (5 and 15) were set aside by sign-off's rule and redrawn, as on
 the earlier runs.
 
+A ``--release`` run of the top, started 17 minutes after the recorded one
+in a folder of its own outside ``build/signoff``, gave ``SIGNOFF PASS
+dsk_top: 31 passed`` in 3 h 0 min, its record check comparing the figures
+with those that the recorded run wrote.
+
 
 5 Own checks
 ------------
@@ -213,8 +218,6 @@ passed on commit 8cd3de9 in 16 min 11 s from a clean clone.
 ---------
 
 ``make signoff`` from a clean clone was not run on this commit; it would
-take about four hours. The top's ``--release`` run was started beside its
-recorded run in a folder of its own and had not ended when this record was
-written. The lookup result path from the partitions to the controller was
+take about four hours. The lookup result path from the partitions to the controller was
 not read by hand on this layout; the top's sign-off times it within its
 setup slack.

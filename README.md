@@ -54,7 +54,7 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and seven faults mended, laid out anew at both levels, with antenna cells at the partition's SRAM pins from commit 5aa34cd | on 8061516: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks); the layout before the last two faults were mended, on 5aa34cd: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks); the layout before the antenna cells: `dsk_plane` recorded on 2d57925 and 8e32a90 and `--release` on 8e32a90, `dsk_top` recorded and `--release` on 3a1983e (all SIGNOFF PASS); no `make signoff` from a clean clone yet |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and seven faults mended, laid out anew at both levels, with antenna cells at the partition's SRAM pins from commit 5aa34cd | on 8061516: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks) and `--release` (SIGNOFF PASS, 31 checks); the layout before the last two faults were mended, on 5aa34cd: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks); the layout before the antenna cells: `dsk_plane` recorded on 2d57925 and 8e32a90 and `--release` on 8e32a90, `dsk_top` recorded and `--release` on 3a1983e (all SIGNOFF PASS); no `make signoff` from a clean clone yet |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
@@ -132,9 +132,10 @@ Open:
   10 min and the top's 2 h 47 min, nearly all of it in its DRC (10,009 s), whose latch-up part
   of the kit's extra rules runs on one core, so a clean run of both levels would take about four
   hours (an estimate from those runs).
-- The top's `--release` run was not made on commit 8061516, and the lookup result path from the
-  partitions to the controller was read by hand only on an earlier layout (+1.170 ns on the top's
-  recorded run of commit 3a1983e, runs/2026-12-25-release-5.rst).
+- The lookup result path from the partitions to the controller was read by hand only on an
+  earlier layout (+1.170 ns on the top's recorded run of commit 3a1983e,
+  runs/2026-12-25-release-5.rst). On commit 8061516 the top's sign-off times it within its setup
+  slack of +0.528 ns.
 - `unit_region` in `flow/tcl/common.tcl` is no longer called, and its comment says that other
   cells may share a region, which the placers do not allow. It is left as it is, because that
   file is an input of the partition's synthesis, and a change to it would redo the signed-off
