@@ -211,13 +211,39 @@ Check                          Result
 =============================  ====================================================
 
 The flat hold slack fell from +0.013 ns to +0.0065 ns at the fast corner. CI
-passed on commit 8cd3de9 in 16 min 11 s from a clean clone.
+passed from a clean clone with an empty HOME on commits 8cd3de9 (16 min
+11 s), 1fb45a6 (16 min 43 s) and dd6958c (16 min 12 s).
 
 
-6 Not run
+6 Runs that failed
+------------------
+
+The first ``make model`` stopped before it checked anything, because rumur
+was not installed on the machine (``rumur: command not found``). After the
+Debian package ``rumur`` was installed, it passed as in section 2.
+
+The bench on commit b1d2eea, before its expectations followed the new
+rules, failed in two runs::
+
+    fail run/test=acquire: BENCH FAIL round 8: first cell after the lock of plane 0 is tag 1ce, expected 1cf
+    fail run/test=lock_loss: BENCH FAIL cell tag 013: latency 14 cycles, expected 13..13
+
+A sign-off run of the partition on that commit, made to judge the layout
+before the bench was final, ended with::
+
+    SIGNOFF FAIL dsk_plane (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+
+Its layout checks (DRC, LVS, timing, IR drop, antenna) passed, and the four
+failures follow from the bench. A first ``--release`` run of the partition
+was stopped after a few minutes, because it wrote into ``build/signoff``
+while the top's recorded run could read that folder in its ``levels``
+check. It was made again outside that folder (section 4).
+
+
+7 Not run
 ---------
 
 ``make signoff`` from a clean clone was not run on this commit; it would
-take about four hours. The lookup result path from the partitions to the controller was
-not read by hand on this layout; the top's sign-off times it within its
-setup slack.
+take about four hours. The lookup result path from the partitions to the
+controller was not read by hand on this layout; the top's sign-off times it
+within its setup slack.

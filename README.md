@@ -54,15 +54,14 @@ Each release is named by the commit that holds it. Tags are not kept with the re
 |---|---|---|---|
 | 1.0 | e6eb331 | the frozen design and the repeated frame tag change as an ECO on it, at both levels | recorded: `dsk_plane` and `dsk_top` on 0f398b1, `dsk_plane_eco` on 787bca8, `dsk_top_eco` on 4fdb08d; `--release` for all four, the last on 5274bbf; `make signoff` from a clean clone of 5274bbf |
 | 1.1 | not released | spare cells on release 1.0's layout and revision 2 in metal only on them; the partition with spares passed its recorded sign-off, the top with spares was never built | `dsk_plane_spare` recorded on 85a2bdf |
-| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and seven faults mended, laid out anew at both levels, with antenna cells at the partition's SRAM pins from commit 5aa34cd | on 8061516: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks) and `--release` (SIGNOFF PASS, 31 checks); the layout before the last two faults were mended, on 5aa34cd: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks); the layout before the antenna cells: `dsk_plane` recorded on 2d57925 and 8e32a90 and `--release` on 8e32a90, `dsk_top` recorded and `--release` on 3a1983e (all SIGNOFF PASS); no `make signoff` from a clean clone yet |
+| 1.2 | not released | release 1.0's design with the repeated frame tag change in its sources and seven faults mended, laid out anew at both levels, with antenna cells at the partition's SRAM pins from commit 5aa34cd | on 8061516, and on 5aa34cd before the last two faults were mended: `dsk_plane` recorded (SIGNOFF PASS, 29 checks) and `--release` (SIGNOFF PASS, 30 checks, the kit's extra DRC rules left out), `dsk_top` recorded (SIGNOFF PASS, 30 checks), and on 8061516 also `dsk_top` `--release` (SIGNOFF PASS, 31 checks); the layout before the antenna cells: `dsk_plane` recorded on 2d57925 and 8e32a90 and `--release` on 8e32a90, `dsk_top` recorded and `--release` on 3a1983e (all SIGNOFF PASS); no `make signoff` from a clean clone yet |
 
 A release is rebuilt from its commit: `git checkout COMMIT` and `make signoff` in a clean clone,
 with an empty `build/`. Release 1.2 changes the rules of specification sections 2.2, 2.4, 2.6
 and 5.2 against release 1.0 (the lane aligner's relock and its count after an offset load, a tag
 in doubt after a tag parity failure or a marker error, an acquisition after a rejoin, and the
-register handshake through a core reset), and SKIP_COUNT
-no longer counts an acquisition from an expected tag that is not current. The ID register
-still reads 0x44534B01.
+register handshake through a core reset), and SKIP_COUNT no longer counts an acquisition from an
+expected tag that is not current. The ID register still reads 0x44534B01.
 
 Release 1.0's ECO and release 1.1's spare and revision 2 stages are not needed by release 1.2's
 layout. Their scripts, patches and sign-off configurations stay in the tree outside make and CI
@@ -103,10 +102,11 @@ b1d2eea):
   kept tag and sends no cell twice (section 2.6, finding M8 of section 10.2).
 
 Each case has a directed test in the bench that fails on the RTL before its fix (the `acquire`,
-`lock_loss` and `window` runs), and the whole bench passes at both levels. Both protocol models hold the
-new rules at their own fault counts, two a run in the message model, with one more resync while
-a kept take stands, and one in the pipeline model (`make model`, specification section 10). The
-message model fails with the join state ended on every take (`make model-bad`).
+`lock_loss` and `window` runs), and the whole bench passes at both levels. Both protocol models
+hold the new rules at their own fault counts, two a run in the message model, with one more
+resync while a kept take stands, and one in the pipeline model (`make model`, specification
+section 10). The message model fails with the join state ended on every take (`make
+model-bad`).
 
 Release 1.2's top was laid out without placement regions for its units, since a region kept
 every unnamed gate out and stretched the lookup path by 1.1 mm (run 2 of the top on commit
@@ -149,7 +149,7 @@ Open:
 - The ID register still reads 0x44534B01, so software cannot tell release 1.2 from 1.0.
 - The top's `cell_count[31]`, not in the latest draw, is not killed when drawn (design review
   section 4.2).
-- CI took 16 min 11 s from a clean clone of commit 8cd3de9.
+- CI took 16 min 12 s from a clean clone of commit dd6958c.
 
 ## Layout
 
